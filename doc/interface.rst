@@ -1,0 +1,153 @@
+Cliffside-HC interface specification
+====================================
+
+This document gives what is seen at the ports and registers of ``cliffside``, fully enough to verify the
+block from outside. The function behind the ports is defined in the Cliffside-HC specification.
+
+Ports
+-----
+
+.. table:: Ports
+
+   ==================  ===  ===========  =======  ================================================
+   port                dir  width        clock    meaning
+   ==================  ===  ===========  =======  ================================================
+   clk                 in   1                     core clock, 1.0 GHz
+   rst_n               in   1            async    core reset, active low
+   clk_reg             in   1                     register port clock, 100 MHz, asynchronous to clk
+   rst_reg_n           in   1            async    register port reset, active low
+   shot_in_valid       in   1            clk      input word offered
+   shot_in_data        in   128          clk      input shot word
+   shot_in_ready       out  1            clk      input word taken when valid is also high
+   shot_out_valid      out  1            clk      output word offered
+   shot_out_data       out  128          clk      corrected shot word
+   shot_out_ready      in   1            clk      output word taken when valid is also high
+   reg_req             in   1            clk_reg  four-phase request
+   reg_write           in   1            clk_reg  1 for a write, 0 for a read
+   reg_addr            in   16           clk_reg  word address
+   reg_wdata           in   32           clk_reg  write data
+   reg_ack             out  1            clk_reg  four-phase acknowledge
+   reg_rdata           out  32           clk_reg  read data, valid while reg_ack is high
+   scan_en             in   1                     scan shift enable
+   scan_mode           in   1                     test mode, bypasses the reset synchronizers
+   scan_in             in   16                    scan chain inputs
+   scan_out            out  16                    scan chain outputs
+   ==================  ===  ===========  =======  ================================================
+
+``shot_in_ready``, ``shot_out_valid``, ``shot_out_data``, ``reg_ack`` and ``reg_rdata`` come straight from
+flops. In functional mode ``scan_en`` and ``scan_mode`` are held low, and ``scan_out`` carries no meaning.
+
+Shot ports
+----------
+
+Both shot ports use valid/ready: a word moves in every rising edge of ``clk`` at which valid and ready are
+both high. The sender holds valid and the word until the word moves. ``shot_in_ready`` may be low at any
+time and does not depend on ``shot_in_valid`` in the same cycle. ``shot_out_valid`` stays high, with the
+word unchanged, until the word moves, and every corrected word moves exactly once, in input order, however
+long ``shot_out_ready`` is held low.
+
+``shot_in_ready`` is low while ``rst_n`` is asserted, until ``CTRL.enable`` is set, while the engine is
+stopped, and whenever the engine cannot start another entry. A word offered to a full engine simply waits.
+``shot_out_valid`` is low while ``rst_n`` is asserted.
+
+A shot leaves once 515 later entries have entered. The last shots of a stripe leave without further
+input, because a shot with ``eos`` set is followed by 515 bubbles. A shot whose write time lies 32 or more
+units after the previous shot's, or before it, is taken in, and leaves only after the 515 bubbles that
+precede it have drained the earlier shots.
+
+Register port
+-------------
+
+An access is a four-phase handshake on ``clk_reg``:
+
+#. The host drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, only while
+   ``reg_ack`` is low. The three stay stable while ``reg_req`` is high.
+#. The block performs the access and raises ``reg_ack``. For a read, ``reg_rdata`` holds the data while
+   ``reg_ack`` is high.
+#. The host lowers ``reg_req``, and the block then lowers ``reg_ack``.
+
+An access takes about six ``clk_reg`` cycles from ``reg_req`` to ``reg_ack`` when the core is awake.
+Addresses are word addresses. An address that is not in the map reads zero, and a write to it is
+acknowledged and ignored.
+
+.. table:: Register map
+
+   =============  ============  ======  =================================================================
+   address        name          access  contents
+   =============  ============  ======  =================================================================
+   0x0000         CTRL          RW      bit 0 enable, bit 1 stop
+   0x0001         STATUS        R/W1C   bit 0 idle, bit 1 bin_overflow, bit 2 table_error,
+                                        bit 3 stripe_open; writing 1 to bit 1 or 2 clears it
+   0x0002         TOLERANCE     RW      bits 11:0, convergence tolerance
+   0x0003         SHOTS_IN      R       shots accepted since the core reset, modulo 2^32
+   0x0004         SHOTS_OUT     R       shots emitted since the core reset, modulo 2^32
+   0x0005         TERMS         R       kernel terms computed since the core reset, modulo 2^32
+   0x0006         ID            R       0x4843_0000 plus LANES
+   0x1000-0x10FF  KERNEL[i]     RW      kernel table word i: bits 15:0 value, bits 31:16 signed slope
+   0x2000-0x200F  CURVE[i]      RW      curve word i: bits 15:0 value, bits 31:16 signed slope
+   =============  ============  ======  =================================================================
+
+Unused bits read zero. A write to STATUS that clears a sticky bit in the same cycle as the engine sets it
+leaves the bit set. A kernel write goes to every lane's table, and a kernel read returns lane 0's copy.
+
+Accesses that meet the engine
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. table:: Outcomes where requests meet one resource
+
+   ==========================================  =====================================================
+   case                                        outcome
+   ==========================================  =====================================================
+   KERNEL, CURVE or TOLERANCE write while      acknowledged at once, discarded, ``table_error`` set
+   the engine is not idle
+   KERNEL read while not idle                  acknowledged at once with zero, ``table_error`` set
+   CURVE or TOLERANCE read while not idle      served
+   CTRL.stop set while a stripe is open        shots are taken up to and including the ``eos``
+                                               shot, then ``shot_in_ready`` stays low
+   CTRL.stop set while no stripe is open       ``shot_in_ready`` is low from the next cycle on
+   CTRL.enable cleared during a stripe         no further shot is taken until it is set again;
+                                               shots already taken leave as usual
+   twelfth shot listed in one bin              the shot is corrected but listed in no bin, and
+                                               ``bin_overflow`` is set
+   output held not ready                       the engine stalls, and the clock stays on while a
+                                               word waits; no word is lost or repeated
+   ==========================================  =====================================================
+
+Resets
+------
+
+.. table:: Resets
+
+   ===========  ===========================  ============================================================
+   reset        minimum length               effect
+   ===========  ===========================  ============================================================
+   rst_n        16 ``clk`` cycles            empties the engine and clears CTRL, TOLERANCE, the curve,
+                                             the counters and the sticky bits; ``shot_in_ready`` and
+                                             ``shot_out_valid`` low; ``reg_ack`` held low
+   rst_reg_n    4 ``clk_reg`` cycles         clears the register port's ``clk_reg`` side; ``reg_ack`` low
+   ===========  ===========================  ============================================================
+
+Both resets are asserted asynchronously and may be asserted together or alone, at any time, with either
+clock running. Each minimum length is counted with that reset's clock running.
+
+A core reset alone leaves the register port's ``clk_reg`` side running. A request that is outstanding
+while the core is in reset waits, with ``reg_ack`` low, and is served once the core leaves reset, against
+the reset state. If ``reg_ack`` had already risen when ``rst_n`` was asserted, it falls, and the access is
+served again after the reset. The kernel tables keep their contents through a core reset.
+
+A register-port reset alone leaves the engine running. A request that is outstanding when ``rst_reg_n``
+is asserted is dropped. A write that was outstanding may have taken effect or not. After the reset the
+host starts again from step 1 of the handshake.
+
+After ``rst_n`` is released, ``shot_in_ready`` stays low until the tables are loaded and ``CTRL.enable`` is
+set. A register access may start in the first ``clk_reg`` cycle after either reset ends, and is served
+once both sides are out of reset.
+
+Clock gating
+------------
+
+Most of the core runs on a gated branch of ``clk``. The gate is open while the core reset is asserted,
+while an input word waits, while the engine has work it can do, while an output word waits, and while a
+register access is pending. It closes after these have all been clear for four cycles, for example when
+the engine is idle, or when a stripe is open but no shot has arrived. Gating is not visible at the ports
+except as power.

@@ -1,0 +1,333 @@
+Cliffside-HC specification
+==========================
+
+Cliffside-HC corrects the dose of each shot of a variable-shaped-beam mask writer for resist heating.
+Shots arrive in write order on a 128-bit valid/ready port and enter a window of 2,048 entries. While a
+shot moves through the window it is updated three times. Each update sums the heat that the shot's
+spatial neighbors deposit, looks up a sensitivity curve and rescales the shot's base dose. After its third
+update the shot leaves on a 128-bit valid/ready port with its corrected dose, its temperature and a
+convergence flag. Kernel tables, the sensitivity curve and the convergence tolerance are loaded through a
+request/acknowledge register port on a clock of its own.
+
+The block is one level named ``cliffside``, implemented on ASAP7 with the metal stack cut to M1 to M7, at
+1.0 GHz. Ports, registers and what is seen at them are specified in the Cliffside-HC interface
+specification. This document defines the function exactly, so that the reference model, the RTL and the
+testbench agree bit for bit, and then the microarchitecture, floorplan and clocking.
+
+Shot words
+----------
+
+.. table:: Input shot word (``shot_in_data``)
+
+   =========  ======  ==========================================================
+   bits       field   meaning
+   =========  ======  ==========================================================
+   15:0       x       position, unsigned, in address units
+   31:16      y       position, unsigned, in address units
+   39:32      w       width, unsigned
+   47:40      h       height, unsigned
+   79:48      time    write time, unsigned, in time-base units
+   91:80      base    base dose, unsigned
+   92         eos     end of stripe
+   127:93     --      ignored
+   =========  ======  ==========================================================
+
+.. table:: Output shot word (``shot_out_data``)
+
+   =========  ===========  =====================================================
+   bits       field        meaning
+   =========  ===========  =====================================================
+   15:0       x            as received
+   31:16      y            as received
+   39:32      w            as received
+   47:40      h            as received
+   63:48      time         bits 15:0 of the received write time
+   75:64      dose         corrected dose after the third update
+   87:76      base         base dose as received
+   95:88      temperature  ``Tq[11:4]`` of the third update
+   96         eos          as received
+   97         converged    convergence flag of the third update
+   127:98     --           zero
+   =========  ===========  =====================================================
+
+The window keeps 96 bits of every shot: x, y, w, h and time bits 15:0 in a 64-bit geometry word, and
+dose, base, eos and a listed flag in a 32-bit dose word (``dose[11:0]``, ``base[23:12]``, ``eos[24]``,
+``listed[25]``, bits 31:26 zero). The temperature and the convergence flag of the third update travel
+with the update to the output and are not stored.
+
+Entries, epochs and runs
+------------------------
+
+Every entry into the window is either a shot or a bubble. Entries are numbered from 0 after a core reset,
+and entry ``e`` occupies slot ``e mod 2048``, which lies in bank ``slot[2:0]`` at row ``slot[10:3]``.
+The age of entry ``n`` at entry ``e`` is ``e - n``. The period in which entry ``E`` enters is epoch
+``E``.
+
+A run is a sequence of shots that are neighbors of one another in time. A shot starts a new run if it is
+the first shot after a core reset, the first shot after a shot with ``eos`` set, or if
+``(time - previous_time) mod 2^32`` is 32 or more, where ``previous_time`` is the write time of the
+shot accepted before it. The latter covers pauses longer than the kernel's lag range and write times
+that go backwards. The run start ``C`` is the entry number of the run's first shot.
+
+Bubbles drain the window. After a shot with ``eos`` set is accepted, the engine enters 515 (``A3``)
+bubbles without waiting for input. When a shot starts a new run for a time gap, and the previous shot did
+not have ``eos`` set, the engine enters 515 bubbles before the new shot. A bubble is listed in no bin
+and is never updated, emitted or used as a neighbor. Every shot therefore receives all three updates,
+from the shots of its own run, before any shot of a later run is accepted. After a core reset no bubbles
+are needed.
+
+Each accepted shot is stored with ``dose = base``. A bubble writes a dose word whose listed flag is
+clear. The stored write time keeps bits 15:0. Within a run
+consecutive write times differ by at most 31, and a shot is a neighbor only at ages below 2,048, so
+every lag between warm entries is at most 2047 x 31 = 63,457 and a 16-bit difference never wraps.
+
+Window schedule
+---------------
+
+In epoch ``E`` the engine performs the updates of the targets ``E - A1``, ``E - A2`` and ``E - A3`` that
+are shots, with ``A1 = 9``, ``A2 = 266`` and ``A3 = 515``, and emits shot ``E - A3`` after its third
+update. The residues of the ages modulo 8 are 1, 2 and 3, so the three target reads and the entry write of
+one epoch fall on four different banks. The age margin is 128: an entry is a neighbor only while its age
+is below 1,920, which keeps it clear of the slot reuse at age 2,048.
+
+Dose visibility
+---------------
+
+Every update of epoch ``E`` reads the dose of each neighbor and the target's own old dose as they stood at
+the end of epoch ``E - 1``: after every update of earlier epochs and before any update of epoch ``E``.
+The three updates of an epoch are therefore independent of one another, and each epoch sees all results
+of the epochs before it. The rule depends only on the sequence of shots, so results do not depend on
+stalls, bank conflicts, arbitration or backpressure at either port.
+
+A dose that the RTL reads from the window store or from the bypass must obey this rule. The RTL enforces
+it by granting a term only when the dose that the term must read is certain to be final when it reaches
+the lane, and by writing new doses back to the window store only after every term that must see the old
+value has read it.
+
+Bins
+----
+
+The plane is divided into square bins of 256 units: bin ``(bx, by) = (x[15:8], y[15:8])``. The kernel's
+radius is 128 units, half the bin side. Bins are held in two bin-index memories, interleaved by column:
+bin ``(bx, by)`` lives in memory ``bx[0]`` at row ``{by[3:0], bx[4:1]}``. Bins 32 columns or 16 rows apart
+share a row. A row lists up to 11 slot indices with a count, and a row that has not been written since a
+core reset is empty.
+
+Ingest of entry ``e`` changes the rows in this order:
+
+#. Removal. If ``e >= 2048`` and the previous occupant ``p = e - 2048`` of the slot is a shot whose
+   listed flag is set, slot ``e mod 2048`` is removed from the row of ``p``'s position. A slot that is
+   not in the row is ignored.
+#. Purge. If entry ``e`` is a shot, every slot of its row whose entry is older than the run start
+   (``n < C``) is removed. The remaining slots keep their places relative to one another.
+#. Insert. If entry ``e`` is a shot and the row then holds fewer than 11 slots, slot ``e mod 2048`` is
+   appended and the shot's listed flag is set. Otherwise the shot is not listed, its listed flag is clear,
+   and the sticky status bit ``bin_overflow`` is set. An unlisted shot is still updated and emitted, but
+   is no one's neighbor.
+
+The slot ``s`` of a row read during epoch ``e`` stands for entry ``n = e - ((e - s) mod 2048)``. The
+order of slots within a row does not affect any result.
+
+Neighbors
+---------
+
+The search of target ``t`` reads four bins: its own, the horizontal neighbor ``bx'`` on the side of
+``x[7]`` (``bx + 1`` if ``x[7]`` is 1, else ``bx - 1``, modulo 256), the vertical neighbor ``by'`` on the
+side of ``y[7]``, and the diagonal one. Every position within 128 units of the target in both axes lies in
+these four bins. The four rows are distinct, and the two columns lie in different memories.
+
+The neighbors of target ``t`` in epoch ``E`` are the entries ``n`` listed in those four rows, in their
+state after the ingest of entry ``E``, with
+
+- ``n < t`` (written before the target),
+- ``n >= C`` (in the target's run), and
+- ``E - n < 1920`` (inside the age margin).
+
+Ingest may run up to 64 entries ahead of or behind the searches: none of the row changes that this allows
+can add or remove an entry that passes these three conditions. Each neighbor gives one kernel term, whether
+its value is zero or not. An update has at most 44 terms.
+
+Kernel term
+-----------
+
+For target ``t`` and neighbor ``n``, with stored fields of both:
+
+.. code-block:: text
+
+   dx = x_t - x_n,  dy = y_t - y_n                        signed
+   lag = (time_t - time_n) mod 65536
+   zero term unless |dx| < 128 and |dy| < 128
+   d2 = dx*dx + dy*dy                                     0 .. 32258
+   zero term unless d2 < 16384 and lag < 32
+   address = {lag[4:1], d2[13:10]}                        8 bits
+   fraction = d2[9:2]                                     8 bits
+   V = kernel[address][15:0]                              unsigned
+   G = kernel[address][31:16]                             signed
+   K = clamp(V + floor(G * fraction / 256), 0, 65535)
+   area = w_n * h_n                                       16 bits
+   c = floor(area * K / 65536)                            16 bits
+   term = dose_n * c                                      28 bits
+
+``dose_n`` is the neighbor's dose under the visibility rule. Every lane holds a copy of the kernel table,
+and all copies are equal.
+
+Update
+------
+
+.. code-block:: text
+
+   T = sum of the terms of the update                    exact, at most 34 bits
+   Tq = min(floor(T / 65536), 4095)
+   segment = Tq[11:8],  cfraction = Tq[7:0]
+   SV = curve[segment][15:0]                              unsigned
+   SG = curve[segment][31:16]                             signed
+   S = clamp(SV + floor(SG * cfraction / 256), 0, 65535)  1.0 is 32768
+   new = min(floor(base_t * S / 32768), 4095)
+   converged = |new - old| <= tolerance
+   temperature = Tq[11:4]
+
+``old`` is the target's dose before the update under the visibility rule. The target's dose becomes
+``new``. The sum is exact, so its value does not depend on the order in which terms are granted. Only
+``Tq`` saturates.
+
+Control and idle
+----------------
+
+The engine accepts shots while ``CTRL.enable`` is set and it is not stopped. Setting ``CTRL.stop`` stops
+the engine at once if no stripe is open, and otherwise right after the shot with ``eos`` set is accepted.
+A stripe is open from its first accepted shot to its ``eos`` shot. The engine is idle when it is stopped
+and every accepted shot has been emitted to the output buffer. Clearing ``CTRL.stop`` restarts it.
+
+Kernel table accesses, curve writes and tolerance writes are served only while the engine is idle, so every
+shot of a stripe sees the tables as they stood when the stripe began. Such an access outside idle is
+acknowledged at once, a write is discarded, a read returns zero, and the sticky status bit
+``table_error`` is set. Other registers are served at any time.
+
+Resets
+------
+
+Each clock domain has its own active-low reset, asserted asynchronously and released through a reset
+synchronizer. A core reset (``rst_n``) empties the window, clears the bins' row valid bits, the pipeline,
+the control register, the tolerance, the curve, the counters and the sticky bits, and restarts entry
+numbering at 0. The window store and the kernel tables are memories and keep their contents, but no
+entry written before the reset is read after it. A register-port reset (``rst_reg_n``) clears only the
+register port's own side. The interface specification gives what is seen at the ports and the minimum
+length of each reset.
+
+Throughput
+----------
+
+At ``LANES = 6`` each lane takes one kernel term per cycle. An epoch with three updates of 24 terms holds
+72 terms, so the lanes take 12 cycles per shot when they are busy in every cycle, or 83 M shots/s at
+1.0 GHz. The window store's banks give 96 geometry accesses and 96 dose accesses in those 12 cycles, against
+77 and 80 needed (72 terms, three target reads, one removal read, one entry write, and on the dose side
+three write-backs).
+
+The figure of merit is ``cycles_per_shot x LANES / (3 x terms_per_update)`` over a stream in steady state,
+which is 1.0 when no lane cycle is lost.
+
+Microarchitecture
+-----------------
+
+.. table:: Units
+
+   ==================  =====================================================================
+   module              contents
+   ==================  =====================================================================
+   shot_ingest         epoch sequencer, run start, gap and end-of-stripe detection, bubbles,
+                       slot allocation, removal read, entry write, bin removal and insert
+   skid_buffer         two-entry valid/ready buffer, used at the input and at the output
+   window_store        8 banks of one ``sram_256x64`` and one ``sram_256x32``, bank port muxes
+   bin_index           two ``sram_256x128``, row valid bits in flops, read-modify-write with
+                       forwarding between back-to-back updates of one row
+   neighbor_search     four row reads a target, age, run and margin filter, term generation
+   bank_arbiter        pool of pending terms, one-cycle grant of up to LANES terms to distinct
+                       banks, bank slots for target reads, entry writes, removal reads and
+                       dose write-back, dose dependency check
+   operand_crossbar    8 banks to LANES lanes, geometry and dose on their own schedules,
+                       registered at both ends
+   kernel_lane         own ``sram_256x32`` kernel table, front end computing ``c``, dose
+                       bypass, dose times ``c``, accumulators tagged by update
+   dose_update         reduction across lanes, curve in flops, interpolation, new dose,
+                       convergence, bypass table of new doses, write-back requests
+   shot_emit           output word assembly in shot order, output skid buffer
+   reg_port            clk_reg side handshake, holding registers, crossing into clk
+   reg_file            control, status, counters, table and curve access
+   clock_control       root clock gate and its enable
+   ==================  =====================================================================
+
+The wrappers ``sram_256x64``, ``sram_256x32`` and ``sram_256x128`` hold the kit macros
+``fakeram_256x64``, ``fakeram7_256x32`` and ``fakeram_256x128``. ``clock_gate`` holds an ICG cell with a
+test enable, ``sync_2ff`` a two-flop synchronizer and ``reset_sync`` a reset synchronizer. Every macro
+input comes from a register and every macro output is registered before any logic.
+
+Term flow
+^^^^^^^^^
+
+A term's geometry and its dose are read on separate schedules. When the arbiter grants a term in cycle
+``g``, the geometry word of the neighbor is read from the bank's 64-bit memory and passes the crossbar to
+the lane's front end, which computes ``c`` from the target's and the neighbor's geometry and the lane's
+kernel table. The neighbor's dose is read from the same bank's 32-bit memory ``DOSE_OFFSET`` cycles later,
+so that it reaches the lane when ``c`` is ready. Terms granted together go to distinct banks, so their
+dose reads never collide. The arbiter keeps 32-bit bank slots free for target reads, entry writes,
+removal reads and write-back.
+
+The lane's dose input holds a bypass. It takes the newest new dose of the neighbor from the bypass table
+of ``dose_update`` that the visibility rule allows, and otherwise the value read from the memory. The target's old dose,
+read at the start of its update, passes the same bypass. The lane
+then forms ``dose x c`` in two stages and adds it to the accumulator of the term's update.
+
+Dose loop
+^^^^^^^^^
+
+Once the last term of an update has been accumulated in every lane, the reduction adds the lanes'
+accumulators, and the dose pipeline computes ``Tq``, the curve segment, ``S`` and ``new``. The new dose
+enters the bypass table, where the lanes' dose inputs see it. Counted from the cycle in which the last
+term's dose read is presented to the 32-bit memory (cycle 0), the new dose is visible to the lanes no later
+than cycle 12:
+
+.. table:: Dose loop
+
+   =====  =====================================================
+   cycle  step
+   =====  =====================================================
+   0      dose read address registered at the memory
+   1      memory read
+   2      memory output register, bypass select
+   3      crossbar output register presents the dose to the lane
+   4      dose times ``c``, first stage
+   5      dose times ``c``, second stage, accumulate
+   6      accumulators of the update complete
+   7      reduction across lanes
+   8      curve segment and fraction, curve read
+   9      ``S`` interpolation
+   10     ``base x S``, first stage
+   11     ``base x S``, second stage, saturation, convergence
+   12     new dose in the bypass table
+   =====  =====================================================
+
+An RTL assertion checks the bound on every update. The bypass select happens in cycle 2 of the reading term's own dose
+read, so a term that needs the new dose can have its dose read presented from cycle 10 on. A chain of
+updates in which each reads the previous one's new dose therefore advances by 10 cycles an update, within
+the 12 cycles of an epoch.
+
+Write-back
+^^^^^^^^^^
+
+New doses stay in the bypass table until every term of their own and earlier epochs has read its dose.
+They are then written back to the 32-bit memories in free bank slots. The table is sized for the epochs
+that can be in flight, and the search stalls when it is full.
+
+Output order
+^^^^^^^^^^^^
+
+The third update of shot ``t`` can finish before that of shot ``t - 1``. ``shot_emit`` holds finished
+words in a small buffer indexed by entry and sends them in entry order.
+
+Sizing
+^^^^^^
+
+``LANES`` is set in ``cliffside_pkg``. The locked throughput goal and the bank budget allow 4 to 6 lanes,
+because at 7 or 8 lanes eight single-port banks cannot serve 78 geometry accesses in the cycles that the
+lanes need. The first synthesis sets ``LANES`` within that range to bring the logic cell count nearest
+50,000.

@@ -143,8 +143,9 @@ state after the ingest of entry ``E``, with
 - ``n >= C`` (in the target's run), and
 - ``E - n < 1920`` (inside the age margin).
 
-Ingest may run up to 64 entries ahead of or behind the searches: none of the row changes that this allows
-can add or remove an entry that passes these three conditions. Each neighbor gives one kernel term, whether
+The searches of epoch ``E`` read the rows after the ingest of entry ``E`` and before the ingest of entry
+``E + 1``. Ingest must not run ahead: the first shot of a new run purges the old run's slots from its row,
+while the last shot of the old run still needs them in the epoch before. Each neighbor gives one kernel term, whether
 its value is zero or not. An update has at most 44 terms.
 
 Kernel term
@@ -168,7 +169,9 @@ For target ``t`` and neighbor ``n``, with stored fields of both:
    c = floor(area * K / 65536)                            16 bits
    term = dose_n * c                                      28 bits
 
-``dose_n`` is the neighbor's dose under the visibility rule. Every lane holds a copy of the kernel table,
+``dx`` and ``dy`` are plain differences of the unsigned positions, so shots on either side of the
+coordinate wrap are never within range of each other. ``dose_n`` is the neighbor's dose under the
+visibility rule. Every lane holds a copy of the kernel table,
 and all copies are equal.
 
 Update
@@ -187,8 +190,9 @@ Update
    temperature = Tq[11:4]
 
 ``old`` is the target's dose before the update under the visibility rule. The target's dose becomes
-``new``. The sum is exact, so its value does not depend on the order in which terms are granted. Only
-``Tq`` saturates.
+``new``. The sum ``T`` is exact and never saturates, so its value does not depend on the order in which terms
+are granted. Because neighbors are only earlier shots, the second and third updates differ from the first
+only where a neighbor's dose changed after it, or where an old neighbor left the age margin.
 
 Control and idle
 ----------------

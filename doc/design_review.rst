@@ -1,0 +1,80 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a
+second time by reading the plan against the requirements. Each row gives the failing case, its severity,
+the fix now in the specification, and the test or run that covers it. Results of those tests are in the
+README and under runs/.
+
+First review
+------------
+
+.. table::
+
+   ====  ==========================================  ========  ==========================================  ==============================
+   id    failing case                                severity  fix                                         covered by
+   ====  ==========================================  ========  ==========================================  ==============================
+   O1    dose joined at the crossbar, so the lane    serious   lane front end works from geometry alone;   dose loop assertion in the RTL;
+         front end sat inside the dose loop                    dose joins at the last multiply through a   bench run workload
+         (about 19 cycles a shot)                              bypass at the lane's dose input
+   O2    table writes during traffic made results    serious   tables, curve and tolerance written only    bench run tables
+         depend on clock phase                                 while idle; see S3 for writes outside idle
+   O3    a 3 x 3 bin search needed 31 bin-index      moderate  2 x 2 search, quadrant by target position,  bench run workload (throughput)
+         accesses in 12 cycles against 24                      bins twice the kernel radius (16 of 24)
+   O4    16-bit write time aliased after pauses      moderate  gap rule on the 32-bit input time, see L4   bench run stalls (case gaps)
+   O5    bin-index macros stacked on the west edge   serious   placement of B1                             floorplan check, placed run
+         did not fit and walled off the input pins
+   L1    root gate closed through reset, gated       serious   synchronized core reset forces the enable;  four-state reset simulation;
+         branch never reset                                    reset length counts the gate's latency      bench runs core reset, both resets
+   L2    gate closed on a full output buffer; a      serious   a waiting output word keeps the gate open   bench run output hold
+         word left many times
+   L3    core reset left stale bin lists in SRAM     serious   row valid bits in flops cleared by reset;   bench run core reset
+                                                               reset also clears CTRL.enable
+   L4    16-bit write time wrapped across stripes    serious   a step of 32 or more in the 32-bit time     bench run stalls (case gaps)
+                                                               starts a new run; within a run warm lags
+                                                               stay below 63,458, so 16 bits never wrap
+   L5    clk reset during an acknowledge gave        serious   clk-side read data not reset; core reset    bench runs core reset,
+         reg_ack high with zero data                           brought into clk_reg holds reg_ack low;     register-port reset, both resets
+                                                               request served after the reset
+   B1    bin-index macros overlapped by 10.5 um      serious   both at the west end of the north row, side  floorplan script's own checks;
+         and left the shot input no edge                       by side; kernel tables at the east end of    CI floorplan check
+                                                               the south row; 31 um of west edge free
+   B2    whole-strap power pins hid the drop of an   serious   power pins are the strap ends on the edges;  sign-off ir check with sources
+         edge-fed block                                        widths from the end-fed analysis             at the strap ends
+   B3    dose loop of 14 to 19 cycles against 12     serious   as O1; loop counted from the last term's    dose loop assertion; placed
+                                                               dose read, 12 cycles by the loop table       timing at SS
+   ====  ==========================================  ========  ==========================================  ==============================
+
+Smaller points acted on: the target, entry and removal accesses of one epoch fall on different banks
+(ages 9, 266 and 515 have residues 1, 2 and 3 modulo 8); slot reuse while terms are pending is excluded by
+the age margin of 128; back-to-back read-modify-writes of one bin row are forwarded; every saturation is
+defined in the specification; the sum is exact, so its order is free; the root gate's enable comes from
+flops; the clk pin enters through a gap in the south row; the 96 stored bits hold the end-of-stripe flag
+and a listed flag, while temperature and convergence travel with the update to the output.
+
+Second review
+-------------
+
+.. table::
+
+   ====  ==========================================  ========  ==========================================  ==============================
+   id    failing case                                severity  fix                                         covered by
+   ====  ==========================================  ========  ==========================================  ==============================
+   S1    a pause in mid-stripe moved the cold        serious   a gap shot is preceded by 515 bubbles, so   bench run stalls (case gaps)
+         pointer past shots still awaiting updates,            every earlier shot finishes its updates
+         which lost all their neighbors                        before the run start moves
+   S2    no rule for a twelfth shot in a bin; the    serious   insert purges cold slots; a shot that       bench run overflow
+         natural choices hang or depend on timing              still finds the row full is not listed and
+                                                               sets a sticky bit; removal uses the listed
+                                                               flag and ignores an absent slot
+   S3    a table write outside idle held the         serious   such a write is acknowledged at once,       bench run tables
+         register port, so the stop bit could no               discarded, and sets a sticky error bit;
+         longer be set; stop waited for the next               stop acts at once when no stripe is open
+         stripe's end
+   S4    out-of-order grants could park a term at a  serious   a term is granted only when its dose will   dose loop assertion; every bench
+         lane behind the update it waits for, and              be final when it reaches the lane, so      run's watchdog; workload
+         the block hung                                        lanes never stall                           throughput
+   S5    at 7 or 8 lanes the banks cannot serve 78   moderate  LANES limited to 4 to 6, checked against    bank budget in the
+         geometry accesses in the cycles the lanes             the bank budget                             specification; workload run
+         need, so the throughput goal is missed
+   ====  ==========================================  ========  ==========================================  ==============================

@@ -1,0 +1,131 @@
+module reg_port (
+  input  logic clk_reg,
+  input  logic rst_reg_n,
+  input  logic core_rst_reg_n,
+  input  logic reg_req,
+  input  logic reg_write,
+  input  logic [15:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic reg_ack,
+  output logic [31:0] reg_rdata,
+  input  logic clk,
+  input  logic rst_n,
+  output logic access_pending,
+  output logic access_write,
+  output logic [15:0] access_addr,
+  output logic [31:0] access_wdata,
+  input  logic access_done,
+  input  logic [31:0] access_rdata
+);
+
+  logic port_rst_n;
+  logic request;
+  logic forward;
+  logic acknowledge_seen;
+  logic hold_write;
+  logic [15:0] hold_addr;
+  logic [31:0] hold_wdata;
+
+  logic request_seen;
+  logic acknowledge;
+  logic withdrawn;
+  logic [31:0] read_data;
+
+  // clk_reg side
+
+  // the clk_reg side also rests while the core is in reset, so a request waits with reg_ack low
+  assign port_rst_n = rst_reg_n && core_rst_reg_n;
+
+  // a new request leaves only once the last acknowledge has returned low
+  assign forward = port_rst_n && reg_req && !request && !reg_ack && !acknowledge_seen;
+
+  always_ff @(posedge clk_reg) begin
+    if (!port_rst_n) begin
+      request <= 1'b0;
+      reg_ack <= 1'b0;
+    end else if (request) begin
+      if (acknowledge_seen) begin
+        request <= 1'b0;
+        reg_ack <= 1'b1;
+      end
+    end else if (reg_ack) begin
+      if (!reg_req) begin
+        reg_ack <= 1'b0;
+      end
+    end else if (forward) begin
+      request <= 1'b1;
+    end
+  end
+
+  // holding registers, never reset, since the clk side may be sampling them
+  always_ff @(posedge clk_reg) begin
+    if (forward) begin
+      hold_write <= reg_write;
+      hold_addr <= reg_addr;
+      hold_wdata <= reg_wdata;
+    end
+  end
+
+  always_ff @(posedge clk_reg) begin
+    if (request && acknowledge_seen) begin
+      reg_rdata <= read_data;
+    end
+  end
+
+  sync_2ff u_acknowledge_sync (
+    .clk(clk_reg),
+    .rst_n(port_rst_n),
+    .d(acknowledge),
+    .q(acknowledge_seen)
+  );
+
+  // clk side
+
+  sync_2ff u_request_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(request),
+    .q(request_seen)
+  );
+
+  // An access whose request fell while it was pending, which only a register-port reset causes, is
+  // finished but not acknowledged, so that a later request is never acknowledged with its data.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      access_pending <= 1'b0;
+      acknowledge <= 1'b0;
+      withdrawn <= 1'b0;
+    end else if (access_pending) begin
+      if (access_done) begin
+        access_pending <= 1'b0;
+        acknowledge <= request_seen && !withdrawn;
+        withdrawn <= 1'b0;
+      end else if (!request_seen) begin
+        withdrawn <= 1'b1;
+      end
+    end else if (acknowledge) begin
+      if (!request_seen) begin
+        acknowledge <= 1'b0;
+      end
+    end else if (request_seen) begin
+      access_pending <= 1'b1;
+    end
+  end
+
+  // sampled under the synchronized request, and held while pending
+  always_ff @(posedge clk) begin
+    if (!access_pending && !acknowledge && request_seen) begin
+      access_write <= hold_write;
+      access_addr <= hold_addr;
+      access_wdata <= hold_wdata;
+    end
+  end
+
+  // not reset, since the clk_reg side may be sampling it
+  always_ff @(posedge clk) begin
+    if (access_pending && access_done) begin
+      read_data <= access_rdata;
+    end
+  end
+
+endmodule

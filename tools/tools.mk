@@ -1,0 +1,13 @@
+# synthesis
+SYNTH_TOOL := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_EFFORT ?= medium
+synthesize = $(SYNTH_TOOL) --no-guess --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) > $(1) 2>&1
+
+# place and route
+PNR_TOOL := laypnr
+run_stage = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null
+
+# pictures
+VIEWER_TOOL := openroad
+run_viewer = QT_QPA_PLATFORM=offscreen $(VIEWER_TOOL) -no_init -no_splash -exit -log $(2) $(1) > /dev/null

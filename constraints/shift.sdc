@@ -1,0 +1,70 @@
+# core clock at shift speed
+create_clock -name clk -period 10000 [get_ports clk]
+
+# register port clock at shift speed
+create_clock -name clk_reg -period 10000 [get_ports clk_reg]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# shift mode
+# every flop shifts and the reset synchronizers are bypassed, which is the state that the tester holds
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# the SRAM macros have a typical view only, so their delays carry twice the margin of the cells
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32 */fakeram_256x128}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32 */fakeram_256x128}]
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# shot input
+set core [at_mean_arrival clk]
+set_input_delay {*}$core -max 450 [get_ports {shot_in_valid shot_in_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {shot_in_valid shot_in_data[*]}]
+set_output_delay {*}$core -max 450 [get_ports shot_in_ready]
+set_output_delay {*}$core -min 0 [get_ports shot_in_ready]
+
+# shot output
+set_output_delay {*}$core -max 400 [get_ports {shot_out_valid shot_out_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {shot_out_valid shot_out_data[*]}]
+set_input_delay {*}$core -max 400 [get_ports shot_out_ready]
+set_input_delay {*}$core -min 0 [get_ports shot_out_ready]
+
+# register port
+set register [at_mean_arrival clk_reg]
+set_input_delay {*}$register -max 5000 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$register -min 0 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$register -max 5000 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata[*]}]
+
+# scan chains
+set_input_delay {*}$core -max 2000 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 2000 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# register port crossings
+# the clocks stay asynchronous in shift, and the clk_reg chain meets the core clock only at its scan ports,
+# so each crossing is held to one shift period and has no hold check
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk_reg] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -to [get_clocks clk_reg]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
+
+# resets
+# scan_mode passes both resets around their synchronizers, so they reach the flops directly and keep a
+# bound of one shift period with no hold check
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_reg_n]
+set_false_path -hold -from [get_ports rst_reg_n]

@@ -1,0 +1,14 @@
+// the kit's clock gate cell as behaviour, for the bench's own runs, since the kit's model needs its timing checks
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+  logic enable_latched;
+
+  always_latch
+    if (!CLK) enable_latched = ENA | SE;
+
+  assign GCLK = CLK & enable_latched;
+endmodule

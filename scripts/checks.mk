@@ -1,0 +1,103 @@
+include tools/checks.mk
+
+.PHONY: checks check-reset-sim check-scan-shift check-slvt check-utilization check-clock-tree check-idle-power
+
+CHECK_DIR := build/checks
+CHECK_THREADS ?= 2
+CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_MACRO_MODELS := $(sort $(wildcard tb/models/*.sv))
+CHECK_CELL_MODELS := $(CHECK_DIR)/models/cells.v
+CHECK_LEFS = $(CELL_LEFS) $(MACRO_LEFS)
+KIT_VERILOG_DIR ?= $(KIT_DIR)/verilog/stdcell
+
+checks: check-reset-sim check-scan-shift check-slvt check-utilization check-clock-tree check-idle-power
+
+# cell models
+# the kit models one threshold, so a run-time copy names each cell in every threshold
+$(CHECK_CELL_MODELS): scripts/cell_models.py scripts/checks.mk
+	python3 scripts/cell_models.py --models $(sort $(wildcard $(KIT_VERILOG_DIR)/asap7sc7p5t_*_RVT_*.v)) \
+	  --empty TAPCELL TAPCELL_WITH_FILLER FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx2b DECAPx4 DECAPx6 DECAPx10 --out $@
+
+# reset in four states
+# rtl, or the path of a netlist
+RESET_SIM_DESIGN ?= rtl
+reset_sim_sources = $(if $(filter rtl,$(RESET_SIM_DESIGN)),$(CHECK_RTL),$(RESET_SIM_DESIGN))
+
+check-reset-sim: $(CHECK_CELL_MODELS)
+	python3 scripts/run_check.py --name reset-sim --limit 0 --timeout 1200 --log $(CHECK_DIR)/reset/$(notdir $(RESET_SIM_DESIGN)).log \
+	  --inputs $(reset_sim_sources) tb/reset_tb.sv -- \
+	  $(call check_simulation,$(reset_sim_sources) $(CHECK_CELL_MODELS) $(CHECK_MACRO_MODELS) tb/reset_tb.sv,reset_tb,$(CHECK_DIR)/reset)
+
+# threshold share
+# a DEF, or else a netlist
+SLVT_DEF ?= $(FLOW_DIR)/detail.def
+SLVT_NETLIST ?=
+SLVT_LIMIT ?= 35
+
+check-slvt:
+	python3 scripts/check_slvt.py $(if $(SLVT_NETLIST),--netlist $(SLVT_NETLIST),--def $(SLVT_DEF)) --lefs $(CHECK_LEFS) \
+	  --limit $(SLVT_LIMIT) --report $(CHECK_DIR)/slvt.rpt
+
+# utilization
+# reported against the target, and held to it only with UTILIZATION_ENFORCE=1, since repair and the tree add cells
+# to the outline fixed at RTL freeze
+UTILIZATION_DEF ?= $(FLOW_DIR)/detail.def
+UTILIZATION_TARGET ?= 52
+UTILIZATION_ENFORCE ?=
+
+check-utilization:
+	python3 scripts/check_utilization.py --def $(UTILIZATION_DEF) --lefs $(TECH_LEF) $(CHECK_LEFS) --target $(UTILIZATION_TARGET) \
+	  $(if $(UTILIZATION_ENFORCE),--enforce) --report $(CHECK_DIR)/utilization.rpt
+
+# scan shift through every chain
+# the chain file has one line a chain: scan_in port, scan_out port, then the flops from scan_in to scan_out
+SCAN_NETLIST ?= $(FLOW_DIR)/scan.v
+SCAN_CHAIN_FILE ?= $(FLOW_DIR)/scan_chains.txt
+SCAN_BENCH_CHAINS := $(CHECK_DIR)/scan/chains.txt
+
+check-scan-shift: $(CHECK_CELL_MODELS)
+	@mkdir -p $(CHECK_DIR)/scan
+	python3 scripts/check_scan_chains.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAIN_FILE) --lefs $(CHECK_LEFS) \
+	  --bench-file $(SCAN_BENCH_CHAINS)
+	python3 scripts/run_check.py --name scan-shift --limit 0 --timeout 1800 --log $(CHECK_DIR)/scan/shift.log \
+	  --inputs $(SCAN_NETLIST) $(SCAN_BENCH_CHAINS) tb/scan_tb.sv -- \
+	  $(call check_simulation,$(SCAN_NETLIST) $(CHECK_CELL_MODELS) $(CHECK_MACRO_MODELS) tb/scan_tb.sv,scan_tb,$(CHECK_DIR)/scan,+chains=$(SCAN_BENCH_CHAINS))
+
+# liberty of one corner (SS, FF or TT) for every threshold in use, then the macros, whose only view is typical
+CHECK_LIB_GROUPS := AO INVBUF OA SIMPLE SEQ
+corner_libs = $(foreach vt,$(VTS),$(foreach group,$(CHECK_LIB_GROUPS),$(lastword $(sort $(wildcard \
+  $(PLATFORM_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))))) $(foreach macro,$(MACRO_NAMES),$(PLATFORM_LIB_DIR)/$(macro).lib)
+CHECK_TIMER := openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
+CHECK_TIMER_SESSION := openroad -no_init -no_splash -exit -threads 1
+
+# clock trees by mode and corner
+# parasitics by corner as CORNER=FILE; without them, estimated from placement
+CLOCK_TREE_DEF ?= $(FLOW_DIR)/detail.def
+CLOCK_TREE_MODES ?= func=$(FUNC_SDC) shift=$(SHIFT_SDC)
+CLOCK_TREE_CORNERS ?= SS FF TT
+CLOCK_TREE_SPEF ?=
+
+check-clock-tree: $(TECH_LEF)
+	python3 scripts/check_clock_tree.py --def $(CLOCK_TREE_DEF) --lefs $(TECH_LEF) $(CHECK_LEFS) \
+	  $(foreach mode,$(CLOCK_TREE_MODES),--mode $(subst =, ,$(mode))) \
+	  $(foreach corner,$(CLOCK_TREE_CORNERS),--corner $(corner) $(call corner_libs,$(corner))) \
+	  $(foreach spef,$(CLOCK_TREE_SPEF),--spef $(subst =, ,$(spef))) --estimate --rc $(PLATFORM_DIR)/setRC.tcl \
+	  --clocks clk clk_reg --openroad '$(CHECK_TIMER_SESSION)' --jobs $(CHECK_THREADS) --out $(CHECK_DIR)/clock_tree
+
+# idle against workload power, standard cells only
+# the netlist is simulated for each window and then timed, from its DEF and parasitics where they are given; each
+# window starts at a fixed time, which the bench checks to lie after the table load and, for the workload, in steady state
+POWER_NETLIST ?= $(FLOW_DIR)/synth/$(DESIGN_TOP).v
+POWER_DEF ?=
+POWER_SPEF ?=
+POWER_CASE ?= tests/cases/workload
+POWER_IDLE_START_PS ?= 25000000
+POWER_WORKLOAD_START_PS ?= 45000000
+POWER_LIMIT ?= 15
+
+check-idle-power: $(CHECK_CELL_MODELS) $(TECH_LEF)
+	python3 scripts/check_idle_power.py --netlist $(POWER_NETLIST) $(if $(POWER_DEF),--design $(POWER_DEF)) \
+	  $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --top $(DESIGN_TOP) --lefs $(TECH_LEF) $(CHECK_LEFS) --libs $(call corner_libs,TT) \
+	  --sdc $(FUNC_SDC) --scope activity_tb/dut --idle-start-ps $(POWER_IDLE_START_PS) \
+	  --workload-start-ps $(POWER_WORKLOAD_START_PS) --limit $(POWER_LIMIT) --openroad '$(CHECK_TIMER)' --out $(CHECK_DIR)/power \
+	  --simulate '$(call check_simulation,$(POWER_NETLIST) $(CHECK_CELL_MODELS) $(CHECK_MACRO_MODELS) tb/activity_tb.sv,activity_tb,$(CHECK_DIR)/power,+mode={mode} +window_start_ps={start_ps} +case=$(POWER_CASE) $(call check_activity,{saif},activity_tb.dut,{start_ps}))'

@@ -62,17 +62,27 @@ module bank_arbiter
   output logic busy
 );
 
-  localparam int ENTRIES = POOL_ENTRIES;
+  localparam int QUEUE = BANK_QUEUE_DEPTH;
+  localparam int QUEUE_BITS = $clog2(QUEUE + 1);
+  localparam int QUEUE_INDEX_BITS = $clog2(QUEUE);
+  localparam int PAIR_BITS = $clog2(PAIR_BUFFERS);
 
-  // pool of pending terms, one entry a pair of bin rows
-  logic [ENTRIES-1:0] entry_valid;
-  logic [ENTRIES-1:0][TAG_BITS-1:0] entry_tag;
-  logic [ENTRIES-1:0][PAIR_SLOTS-1:0] slot_valid;
-  logic [ENTRIES-1:0][PAIR_SLOTS-1:0][SLOT_BITS-1:0] slot;
-  logic [ENTRIES-1:0][PAIR_SLOTS-1:0] dependent;
-  logic [ENTRIES-1:0][PAIR_SLOTS-1:0][TAG_BITS-1:0] producer;
-  // older[a][b]: entry a was inserted before entry b
-  logic [ENTRIES-1:0][ENTRIES-1:0] older;
+  // pairs of bin rows from the search, waiting to be sorted into the bank queues
+  logic [PAIR_BUFFERS-1:0] pair_valid;
+  logic [PAIR_BUFFERS-1:0][TAG_BITS-1:0] pair_tag;
+  logic [PAIR_BUFFERS-1:0][PAIR_SLOTS-1:0] pair_mask;
+  logic [PAIR_BUFFERS-1:0][PAIR_SLOTS-1:0][SLOT_BITS-1:0] pair_slot;
+  logic [PAIR_BUFFERS-1:0][PAIR_SLOTS-1:0] pair_dependent;
+  logic [PAIR_BUFFERS-1:0][PAIR_SLOTS-1:0][TAG_BITS-1:0] pair_producer;
+  logic [PAIR_BITS:0] pair_count;
+
+  // one queue of pending terms a bank, oldest first
+  logic [BANKS-1:0][QUEUE-1:0] queue_valid;
+  logic [BANKS-1:0][QUEUE-1:0][ROW_BITS-1:0] queue_row;
+  logic [BANKS-1:0][QUEUE-1:0][TAG_BITS-1:0] queue_tag;
+  logic [BANKS-1:0][QUEUE-1:0] queue_dependent;
+  logic [BANKS-1:0][QUEUE-1:0][TAG_BITS-1:0] queue_producer;
+  logic [BANKS-1:0][QUEUE_BITS-1:0] queue_count;
 
   // last terms, one a tag
   logic [TAGS-1:0] final_pending;
@@ -80,31 +90,49 @@ module bank_arbiter
   logic [TAGS-1:0][SLOT_BITS-1:0] final_slot_held;
   logic [TAGS-1:0] final_dependent_held;
   logic [TAGS-1:0][TAG_BITS-1:0] final_producer_held;
+  logic [TAGS-1:0][5:0] pending_terms;
 
-  // other access, chosen by fixed priority
+  // other access, chosen a cycle ahead by fixed priority so that the blocked bank comes from a register;
+  // a requester holds its request until the grant, and the one granted now is not chosen again
   logic [1:0] source;
   logic access_now;
   logic [BANK_BITS-1:0] access_bank_now;
+  logic [1:0] source_next;
+  logic access_next;
+  logic [BANK_BITS-1:0] access_bank_next;
 
   always_comb begin
-    access_now = 1'b1;
-    source = SOURCE_TARGET;
-    access_bank_now = target_bank;
-    if (write_back_request) begin
-      source = SOURCE_WRITE_BACK;
-      access_bank_now = write_back_bank;
-    end else if (target_request) begin
-      source = SOURCE_TARGET;
-      access_bank_now = target_bank;
-    end else if (removal_request) begin
-      source = SOURCE_REMOVAL;
-      access_bank_now = removal_bank;
-    end else if (entry_request) begin
-      source = SOURCE_ENTRY;
-      access_bank_now = entry_bank;
+    access_next = 1'b1;
+    source_next = SOURCE_TARGET;
+    access_bank_next = target_bank;
+    if (write_back_request && !(access_now && (source == SOURCE_WRITE_BACK))) begin
+      source_next = SOURCE_WRITE_BACK;
+      access_bank_next = write_back_bank;
+    end else if (target_request && !(access_now && (source == SOURCE_TARGET))) begin
+      source_next = SOURCE_TARGET;
+      access_bank_next = target_bank;
+    end else if (removal_request && !(access_now && (source == SOURCE_REMOVAL))) begin
+      source_next = SOURCE_REMOVAL;
+      access_bank_next = removal_bank;
+    end else if (entry_request && !(access_now && (source == SOURCE_ENTRY))) begin
+      source_next = SOURCE_ENTRY;
+      access_bank_next = entry_bank;
     end else begin
-      access_now = 1'b0;
+      access_next = 1'b0;
     end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      access_now <= 1'b0;
+    end else begin
+      access_now <= access_next;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    source <= source_next;
+    access_bank_now <= access_bank_next;
   end
 
   assign write_back_grant = access_now && (source == SOURCE_WRITE_BACK);
@@ -121,18 +149,6 @@ module bank_arbiter
     end
   end
 
-  // tags with terms still in the pool
-  logic [TAGS-1:0] tag_in_pool;
-
-  always_comb begin
-    tag_in_pool = '0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (entry_valid[entry]) begin
-        tag_in_pool[entry_tag[entry]] = 1'b1;
-      end
-    end
-  end
-
   // one last term a cycle, so that one update a cycle enters the reduction
   logic final_found;
   logic [TAG_BITS-1:0] final_choice;
@@ -143,7 +159,7 @@ module bank_arbiter
     final_found = 1'b0;
     final_choice = '0;
     for (int tag = TAGS - 1; tag >= 0; tag--) begin
-      if (final_pending[tag] && !tag_in_pool[tag] && !final_dependent_held[tag] &&
+      if (final_pending[tag] && (pending_terms[tag] == '0) && !final_dependent_held[tag] &&
           !(final_has_term[tag] && blocked[final_slot_held[tag][BANK_BITS-1:0]])) begin
         final_found = 1'b1;
         final_choice = TAG_BITS'(tag);
@@ -153,50 +169,32 @@ module bank_arbiter
     final_bank = final_slot_held[final_choice][BANK_BITS-1:0];
   end
 
-  // candidates of each bank, oldest entry first
-  logic [ENTRIES-1:0][PAIR_SLOTS-1:0] eligible;
-  logic [BANKS-1:0][ENTRIES-1:0] candidate;
-  logic [BANKS-1:0][ENTRIES-1:0] chosen_entry;
+  // candidate of each bank: its oldest term, or the next one when the oldest waits on its producer
   logic [BANKS-1:0] request;
+  logic [BANKS-1:0] take_second;
 
   always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      eligible[entry] = slot_valid[entry] & ~dependent[entry];
-    end
     for (int bank = 0; bank < BANKS; bank++) begin
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        candidate[bank][entry] = 1'b0;
-        for (int index = 0; index < PAIR_SLOTS; index++) begin
-          if (eligible[entry][index] && (slot[entry][index][BANK_BITS-1:0] == BANK_BITS'(bank))) begin
-            candidate[bank][entry] = 1'b1;
-          end
-        end
-      end
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        chosen_entry[bank][entry] = candidate[bank][entry];
-        for (int other = 0; other < ENTRIES; other++) begin
-          if (candidate[bank][other] && older[other][entry]) begin
-            chosen_entry[bank][entry] = 1'b0;
-          end
-        end
-      end
-      request[bank] = (|candidate[bank]) && !blocked[bank] && !(final_uses_bank && (final_bank == BANK_BITS'(bank)));
+      take_second[bank] = !(queue_valid[bank][0] && !queue_dependent[bank][0]);
+      request[bank] = ((queue_valid[bank][0] && !queue_dependent[bank][0]) ||
+                       (queue_valid[bank][1] && !queue_dependent[bank][1])) &&
+                      !blocked[bank] && !(final_uses_bank && (final_bank == BANK_BITS'(bank)));
     end
   end
 
   // up to the free lanes, banks with the most pending terms first, so that no bank is left with a backlog
-  localparam int BACKLOG_BITS = $clog2(ENTRIES * PAIR_SLOTS + 1);
-
-  logic [BANKS-1:0][BACKLOG_BITS-1:0] backlog;
   logic [BANKS-1:0][BANKS-1:0] ahead;
   logic [3:0] lanes_left;
   logic [BANKS-1:0] granted;
+  logic [BANKS-1:0][ROW_BITS-1:0] grant_row;
+  logic [BANKS-1:0][TAG_BITS-1:0] grant_tag;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int other = 0; other < BANKS; other++) begin
         ahead[other][bank] = (other != bank) &&
-                             ((backlog[other] > backlog[bank]) || ((backlog[other] == backlog[bank]) && (other < bank)));
+                             ((queue_count[other] > queue_count[bank]) ||
+                              ((queue_count[other] == queue_count[bank]) && (other < bank)));
       end
     end
   end
@@ -204,135 +202,214 @@ module bank_arbiter
   always_comb begin
     lanes_left = 4'(LANES) - 4'(final_uses_bank);
     for (int bank = 0; bank < BANKS; bank++) begin
-      logic [3:0] higher;
-      higher = '0;
+      logic [BANKS-1:0] higher;
       for (int other = 0; other < BANKS; other++) begin
-        higher = higher + 4'(request[other] && ahead[other][bank]);
+        higher[other] = request[other] && ahead[other][bank];
       end
-      granted[bank] = request[bank] && (higher < lanes_left);
+      granted[bank] = request[bank] && (4'($countones(higher)) < lanes_left);
+      grant_row[bank] = take_second[bank] ? queue_row[bank][1] : queue_row[bank][0];
+      grant_tag[bank] = take_second[bank] ? queue_tag[bank][1] : queue_tag[bank][0];
     end
   end
 
-  // the first slot of the bank in the chosen entry
-  logic [BANKS-1:0][PAIR_SLOTS-1:0] chosen_slot;
-  logic [BANKS-1:0][SLOT_BITS-1:0] grant_slot;
-  logic [BANKS-1:0][TAG_BITS-1:0] grant_tag;
+  // sorting of the head pair into the bank queues, up to two terms a bank a cycle
+  logic [BANKS-1:0][1:0] sort_valid;
+  logic [BANKS-1:0][1:0][4:0] sort_index;
+  logic [PAIR_SLOTS-1:0] sorted;
+  logic [PAIR_SLOTS-1:0] head_mask;
 
   always_comb begin
+    head_mask = pair_valid[0] ? pair_mask[0] : '0;
+    sorted = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      logic [PAIR_SLOTS-1:0] match;
-      logic found;
-      match = '0;
-      grant_slot[bank] = '0;
-      grant_tag[bank] = '0;
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (chosen_entry[bank][entry]) begin
-          grant_tag[bank] = entry_tag[entry];
-          for (int index = 0; index < PAIR_SLOTS; index++) begin
-            match[index] = eligible[entry][index] && (slot[entry][index][BANK_BITS-1:0] == BANK_BITS'(bank));
-          end
+      logic [QUEUE_BITS-1:0] room;
+      room = QUEUE_BITS'(QUEUE) - queue_count[bank];
+      sort_valid[bank] = '0;
+      sort_index[bank] = '0;
+      for (int index = PAIR_SLOTS - 1; index >= 0; index--) begin
+        if (head_mask[index] && (pair_slot[0][index][BANK_BITS-1:0] == BANK_BITS'(bank))) begin
+          sort_valid[bank] = {sort_valid[bank][0], 1'b1};
+          sort_index[bank] = {sort_index[bank][0], 5'(index)};
         end
       end
-      found = 1'b0;
-      chosen_slot[bank] = '0;
-      for (int index = 0; index < PAIR_SLOTS; index++) begin
-        if (match[index] && !found) begin
-          found = 1'b1;
-          chosen_slot[bank][index] = 1'b1;
-        end
+      if (room < QUEUE_BITS'(2)) begin
+        sort_valid[bank][1] = 1'b0;
       end
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        for (int index = 0; index < PAIR_SLOTS; index++) begin
-          if (chosen_entry[bank][entry] && chosen_slot[bank][index]) begin
-            grant_slot[bank] = slot[entry][index];
-          end
+      if (room == '0) begin
+        sort_valid[bank][0] = 1'b0;
+      end
+      for (int position = 0; position < 2; position++) begin
+        if (sort_valid[bank][position]) begin
+          sorted[sort_index[bank][position]] = 1'b1;
         end
       end
     end
   end
 
-  // pool update
-  logic [ENTRIES-1:0][PAIR_SLOTS-1:0] slot_valid_next;
-  logic free_found;
-  logic [$clog2(ENTRIES)-1:0] free_entry;
+  // pair buffers, the oldest at position 0
+  logic pair_done;
+  logic [PAIR_BITS:0] pair_write;
 
-  always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      slot_valid_next[entry] = slot_valid[entry];
-      for (int bank = 0; bank < BANKS; bank++) begin
-        if (granted[bank] && chosen_entry[bank][entry]) begin
-          slot_valid_next[entry] = slot_valid_next[entry] & ~chosen_slot[bank];
-        end
-      end
-    end
-    free_found = 1'b0;
-    free_entry = '0;
-    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (!entry_valid[entry]) begin
-        free_found = 1'b1;
-        free_entry = ($clog2(ENTRIES))'(entry);
-      end
-    end
-  end
+  assign pair_done = pair_valid[0] && ((pair_mask[0] & ~sorted) == '0);
+  assign pair_write = pair_count - (PAIR_BITS + 1)'(pair_done);
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      entry_valid <= '0;
-      slot_valid <= '0;
-      dependent <= '0;
+      pair_valid <= '0;
+      pair_count <= '0;
     end else begin
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        slot_valid[entry] <= slot_valid_next[entry];
-        entry_valid[entry] <= entry_valid[entry] && (slot_valid_next[entry] != '0);
+      logic [PAIR_BUFFERS-1:0] valid_next;
+      logic [PAIR_BUFFERS-1:0][PAIR_SLOTS-1:0] mask_next;
+      logic [PAIR_BUFFERS-1:0][PAIR_SLOTS-1:0] dependent_next;
+      valid_next = pair_valid;
+      mask_next = pair_mask;
+      dependent_next = pair_dependent;
+      mask_next[0] = pair_mask[0] & ~sorted;
+      for (int buffer = 0; buffer < PAIR_BUFFERS; buffer++) begin
         for (int index = 0; index < PAIR_SLOTS; index++) begin
-          if (ready_valid && (producer[entry][index] == ready_tag)) begin
-            dependent[entry][index] <= 1'b0;
+          if (ready_valid && (pair_producer[buffer][index] == ready_tag)) begin
+            dependent_next[buffer][index] = 1'b0;
           end
         end
       end
-      if (insert_valid && free_found) begin
-        entry_valid[free_entry] <= 1'b1;
-        slot_valid[free_entry] <= insert_mask;
+      if (pair_done) begin
+        valid_next = valid_next >> 1;
+        mask_next = mask_next >> PAIR_SLOTS;
+        dependent_next = dependent_next >> PAIR_SLOTS;
+      end
+      if (insert_valid) begin
+        valid_next[pair_write[PAIR_BITS-1:0]] = 1'b1;
+        mask_next[pair_write[PAIR_BITS-1:0]] = insert_mask;
         for (int index = 0; index < PAIR_SLOTS; index++) begin
-          dependent[free_entry][index] <= insert_dependent[index] && !(ready_valid && (insert_producer[index] == ready_tag));
+          dependent_next[pair_write[PAIR_BITS-1:0]][index] = insert_dependent[index] &&
+                                                             !(ready_valid && (insert_producer[index] == ready_tag));
         end
       end
+      pair_valid <= valid_next;
+      pair_mask <= mask_next;
+      pair_dependent <= dependent_next;
+      pair_count <= pair_write + (PAIR_BITS + 1)'(insert_valid);
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (insert_valid && free_found) begin
-      entry_tag[free_entry] <= insert_tag;
-      slot[free_entry] <= insert_slot;
-      producer[free_entry] <= insert_producer;
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        older[entry][free_entry] <= entry_valid[entry] && (slot_valid_next[entry] != '0);
-        older[free_entry][entry] <= 1'b0;
-      end
+    logic [PAIR_BUFFERS-1:0][TAG_BITS-1:0] tag_next;
+    logic [PAIR_BUFFERS-1:0][PAIR_SLOTS-1:0][SLOT_BITS-1:0] slot_next;
+    logic [PAIR_BUFFERS-1:0][PAIR_SLOTS-1:0][TAG_BITS-1:0] producer_next;
+    tag_next = pair_tag;
+    slot_next = pair_slot;
+    producer_next = pair_producer;
+    if (pair_done) begin
+      tag_next = tag_next >> TAG_BITS;
+      slot_next = slot_next >> (PAIR_SLOTS * SLOT_BITS);
+      producer_next = producer_next >> (PAIR_SLOTS * TAG_BITS);
     end
+    if (insert_valid) begin
+      tag_next[pair_write[PAIR_BITS-1:0]] = insert_tag;
+      slot_next[pair_write[PAIR_BITS-1:0]] = insert_slot;
+      producer_next[pair_write[PAIR_BITS-1:0]] = insert_producer;
+    end
+    pair_tag <= tag_next;
+    pair_slot <= slot_next;
+    pair_producer <= producer_next;
   end
 
-  always_comb begin
-    pool_free = '0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      pool_free = pool_free + POOL_COUNT_BITS'(!entry_valid[entry]);
-    end
-  end
+  assign pool_free = POOL_COUNT_BITS'($countones(~pair_valid));
 
-  // pending terms of each bank
+  // bank queues: the granted term leaves, later ones move up, sorted terms join at the end
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      backlog <= '0;
+      queue_valid <= '0;
+      queue_dependent <= '0;
+      queue_count <= '0;
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        logic [BACKLOG_BITS-1:0] added;
-        added = '0;
-        if (insert_valid && free_found) begin
-          for (int index = 0; index < PAIR_SLOTS; index++) begin
-            added = added + BACKLOG_BITS'(insert_mask[index] && (insert_slot[index][BANK_BITS-1:0] == BANK_BITS'(bank)));
+        logic [QUEUE-1:0] valid_next;
+        logic [QUEUE-1:0] dependent_next;
+        logic [QUEUE_BITS-1:0] count_next;
+        valid_next = queue_valid[bank];
+        dependent_next = queue_dependent[bank];
+        for (int position = 0; position < QUEUE; position++) begin
+          if (ready_valid && (queue_producer[bank][position] == ready_tag)) begin
+            dependent_next[position] = 1'b0;
           end
         end
-        backlog[bank] <= backlog[bank] + added - BACKLOG_BITS'(granted[bank]);
+        count_next = queue_count[bank];
+        if (granted[bank]) begin
+          for (int position = 0; position < QUEUE - 1; position++) begin
+            if (position >= 32'(take_second[bank])) begin
+              valid_next[position] = valid_next[position + 1];
+              dependent_next[position] = dependent_next[position + 1];
+            end
+          end
+          valid_next[QUEUE-1] = 1'b0;
+          count_next = count_next - 1'b1;
+        end
+        for (int position = 0; position < 2; position++) begin
+          if (sort_valid[bank][position]) begin
+            valid_next[count_next[QUEUE_INDEX_BITS-1:0]] = 1'b1;
+            dependent_next[count_next[QUEUE_INDEX_BITS-1:0]] = pair_dependent[0][sort_index[bank][position]] &&
+                                         !(ready_valid && (pair_producer[0][sort_index[bank][position]] == ready_tag));
+            count_next = count_next + 1'b1;
+          end
+        end
+        queue_valid[bank] <= valid_next;
+        queue_dependent[bank] <= dependent_next;
+        queue_count[bank] <= count_next;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      logic [QUEUE_BITS-1:0] count_next;
+      logic [QUEUE-1:0][ROW_BITS-1:0] row_next;
+      logic [QUEUE-1:0][TAG_BITS-1:0] tag_next;
+      logic [QUEUE-1:0][TAG_BITS-1:0] producer_next;
+      row_next = queue_row[bank];
+      tag_next = queue_tag[bank];
+      producer_next = queue_producer[bank];
+      count_next = queue_count[bank];
+      if (granted[bank]) begin
+        for (int position = 0; position < QUEUE - 1; position++) begin
+          if (position >= 32'(take_second[bank])) begin
+            row_next[position] = row_next[position + 1];
+            tag_next[position] = tag_next[position + 1];
+            producer_next[position] = producer_next[position + 1];
+          end
+        end
+        count_next = count_next - 1'b1;
+      end
+      for (int position = 0; position < 2; position++) begin
+        if (sort_valid[bank][position]) begin
+          row_next[count_next[QUEUE_INDEX_BITS-1:0]] = pair_slot[0][sort_index[bank][position]][SLOT_BITS-1:BANK_BITS];
+          tag_next[count_next[QUEUE_INDEX_BITS-1:0]] = pair_tag[0];
+          producer_next[count_next[QUEUE_INDEX_BITS-1:0]] = pair_producer[0][sort_index[bank][position]];
+          count_next = count_next + 1'b1;
+        end
+      end
+      queue_row[bank] <= row_next;
+      queue_tag[bank] <= tag_next;
+      queue_producer[bank] <= producer_next;
+    end
+  end
+
+  // terms of each update not yet granted
+  logic [5:0] insert_count;
+
+  assign insert_count = 6'($countones(insert_mask));
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      pending_terms <= '0;
+    end else begin
+      for (int tag = 0; tag < TAGS; tag++) begin
+        logic [BANKS-1:0] taken;
+        for (int bank = 0; bank < BANKS; bank++) begin
+          taken[bank] = granted[bank] && (grant_tag[bank] == TAG_BITS'(tag));
+        end
+        pending_terms[tag] <= pending_terms[tag] - 6'($countones(taken)) +
+                              ((insert_valid && (insert_tag == TAG_BITS'(tag))) ? insert_count : 6'd0);
       end
     end
   end
@@ -369,12 +446,7 @@ module bank_arbiter
   // grant registers
   logic [3:0] granted_count;
 
-  always_comb begin
-    granted_count = 4'(final_uses_bank);
-    for (int bank = 0; bank < BANKS; bank++) begin
-      granted_count = granted_count + 4'(granted[bank]);
-    end
-  end
+  assign granted_count = 4'($countones(granted)) + 4'(final_uses_bank);
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -395,7 +467,7 @@ module bank_arbiter
 
   always_ff @(posedge gclk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      term_row[bank] <= grant_slot[bank][SLOT_BITS-1:BANK_BITS];
+      term_row[bank] <= grant_row[bank];
       term_tag[bank] <= grant_tag[bank];
     end
     if (final_uses_bank) begin
@@ -419,6 +491,6 @@ module bank_arbiter
     access_dose_wdata <= (source == SOURCE_WRITE_BACK) ? write_back_data : entry_dose_data;
   end
 
-  assign busy = (|entry_valid) || (|final_pending);
+  assign busy = (|pair_valid) || (|queue_valid) || (|final_pending);
 
 endmodule

@@ -35,8 +35,8 @@ module bin_index
     logic [BIN_CAPACITY-1:0][SLOT_BITS-1:0] slots;
   } row_t;
 
-  // update sequence: phase 0 removal read, 1 insert read, 3 removal write, 4 insert write
-  logic [4:0] phase;
+  // update sequence after the grant: phase 0 insert read, 2 removal write, 3 insert write
+  logic [3:0] phase;
   logic remove_active;
   logic insert_active;
   logic remove_column;
@@ -55,7 +55,7 @@ module bin_index
     if (!rst_n) begin
       phase <= '0;
     end else begin
-      phase <= {phase[3:0], update_grant};
+      phase <= {phase[2:0], update_grant};
     end
   end
 

@@ -19,7 +19,10 @@ module cliffside
   output logic [31:0] reg_rdata,
   input  logic scan_en,
   input  logic scan_mode,
+  // verilator lint_off UNUSEDSIGNAL
+  // scan inputs reach the flops once the chains are stitched after synthesis
   input  logic [SCAN_CHAINS-1:0] scan_in,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
@@ -87,8 +90,11 @@ module cliffside
   logic kernel_read;
   logic [7:0] kernel_index;
   logic [31:0] kernel_wdata;
+  // verilator lint_off UNUSEDSIGNAL
+  // every lane holds the same table, and reads return lane 0's copy
   logic [LANES-1:0] kernel_rvalid;
   logic [LANES-1:0][31:0] kernel_rdata;
+  // verilator lint_on UNUSEDSIGNAL
   logic engine_idle;
   logic stripe_open;
   logic bin_overflow_set;
@@ -201,7 +207,10 @@ module cliffside
   logic [63:0] access_geometry_data;
   logic access_dose_valid;
   logic [ACCESS_ID_BITS-1:0] access_dose_source;
+  // verilator lint_off UNUSEDSIGNAL
+  // bits 31:26 of a stored dose word are zero
   logic [31:0] access_dose_data;
+  // verilator lint_on UNUSEDSIGNAL
   logic update_request;
   logic update_urgent;
   logic update_remove;
@@ -241,9 +250,9 @@ module cliffside
     .write_dose_data(entry_dose_data),
     .write_grant(entry_grant),
     .removal_geometry_valid(access_geometry_valid && (access_geometry_source[1:0] == SOURCE_REMOVAL)),
-    .removal_geometry_data(access_geometry_data),
+    .removal_geometry_data(access_geometry_data[31:0]),
     .removal_dose_valid(access_dose_valid && (access_dose_source[1:0] == SOURCE_REMOVAL)),
-    .removal_dose_data(access_dose_data),
+    .removal_listed(access_dose_data[25]),
     .update_request(update_request),
     .update_urgent(update_urgent),
     .update_remove(update_remove),
@@ -348,7 +357,7 @@ module cliffside
     .target_update(target_update),
     .target_grant(target_grant),
     .target_geometry_valid(access_geometry_valid && (access_geometry_source[1:0] == SOURCE_TARGET)),
-    .target_geometry_data(access_geometry_data),
+    .target_geometry_data(access_geometry_data[31:0]),
     .bin_request(bin_request),
     .bin_row(bin_row),
     .bin_grant(bin_grant),
@@ -511,7 +520,7 @@ module cliffside
   update_tracker u_update_tracker (
     .gclk(gclk),
     .rst_n(core_rst_n),
-    .search_epoch(search_epoch),
+    .search_epoch(search_epoch[EPOCH_BITS-1:0]),
     .allocate(allocate),
     .allocate_stage(allocate_stage),
     .allocate_epoch(allocate_epoch),
@@ -525,7 +534,7 @@ module cliffside
     .target_geometry_data(access_geometry_data),
     .target_dose_valid(access_dose_valid && (access_dose_source[1:0] == SOURCE_TARGET)),
     .target_dose_tag(access_dose_source[ACCESS_ID_BITS-1:2]),
-    .target_dose_data(access_dose_data),
+    .target_dose_data(access_dose_data[DOSE_WORD_BITS-1:0]),
     .final_grant_valid(final_grant_valid),
     .final_grant_tag(final_grant_tag),
     .ready_valid(ready_valid),

@@ -17,6 +17,15 @@ package cliffside_pkg;
   localparam int AGE_MARGIN = 128;
   localparam int AGE_LIMIT = WINDOW - AGE_MARGIN;
 
+  // age of the target of each update
+  function automatic logic [SLOT_BITS-1:0] target_age(input logic [1:0] stage);
+    case (stage)
+      2'd0: target_age = SLOT_BITS'(A1);
+      2'd1: target_age = SLOT_BITS'(A2);
+      default: target_age = SLOT_BITS'(A3);
+    endcase
+  endfunction
+
   // window store
   localparam int BANKS = 8;
   localparam int BANK_BITS = 3;
@@ -29,8 +38,9 @@ package cliffside_pkg;
 
   // terms read from one pair of bin rows
   localparam int PAIR_SLOTS = 2 * BIN_CAPACITY;
-  localparam int POOL_ENTRIES = 12;
-  localparam int POOL_COUNT_BITS = $clog2(POOL_ENTRIES + 1);
+  localparam int PAIR_BUFFERS = 6;
+  localparam int POOL_COUNT_BITS = $clog2(PAIR_BUFFERS + 1);
+  localparam int BANK_QUEUE_DEPTH = 8;
 
   // dose loop
   localparam int DOSE_LOOP = 12;

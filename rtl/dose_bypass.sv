@@ -137,12 +137,7 @@ module dose_bypass
     end
   end
 
-  always_comb begin
-    count = '0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      count = count + BYPASS_COUNT_BITS'(valid[entry]);
-    end
-  end
+  assign count = BYPASS_COUNT_BITS'($countones(valid));
 
   assign busy = |valid;
 

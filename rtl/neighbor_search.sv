@@ -25,7 +25,7 @@ module neighbor_search
   output logic [TAG_BITS-1:0] target_update,
   input  logic target_grant,
   input  logic target_geometry_valid,
-  input  logic [63:0] target_geometry_data,
+  input  logic [31:0] target_geometry_data,
   // bin rows
   output logic bin_request,
   output logic [1:0][ROW_BITS-1:0] bin_row,
@@ -57,7 +57,6 @@ module neighbor_search
   localparam int RECORDS = 16;
   localparam int TARGETS = 4;
   localparam int PRODUCER_EPOCHS = 2 ** PRODUCER_BITS;
-  localparam int AGES [3] = '{A1, A2, A3};
 
   // epoch records
   logic [RECORDS-1:0][2:0] record_targets_queue;
@@ -105,7 +104,7 @@ module neighbor_search
   assign head_present = record_count != '0;
   assign head_targets = record_targets_queue[record_head];
   assign head_run_age = record_run_age_queue[record_head];
-  assign stage_shot = head_targets[stage];
+  assign stage_shot = (stage == 2'd0) ? head_targets[0] : ((stage == 2'd1) ? head_targets[1] : head_targets[2]);
   // every epoch more than PRODUCER_EPOCHS - 1 behind the search has written back, so producers are found in
   // a table of the last PRODUCER_EPOCHS epochs
   assign window_room = (EPOCH_BITS'(search_epoch) - written_epoch) <= EPOCH_BITS'(PRODUCER_EPOCHS - 1);
@@ -114,7 +113,7 @@ module neighbor_search
   assign record_pop = step && (stage == 2'd2);
   assign allocate_stage = stage;
   assign allocate_epoch = search_epoch;
-  assign allocate_slot = search_epoch - SLOT_BITS'(AGES[stage]);
+  assign allocate_slot = search_epoch - target_age(stage);
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -196,26 +195,22 @@ module neighbor_search
   assign target_update = target_tag[request_index];
 
   // rows of the four bins nearest the target
-  logic [7:0] bin_x;
-  logic [7:0] bin_y;
-  logic [7:0] side_x;
-  logic [7:0] side_y;
-  logic [7:0] row_y;
-  logic [15:0] head_x;
-  logic [15:0] head_y;
+  // bin columns bx[4:0] and rows by[3:0] of the target's own bin and of its neighbors on the side of x[7], y[7]
+  logic [4:0] bin_x;
+  logic [3:0] bin_y;
+  logic [4:0] side_x;
+  logic [3:0] side_y;
+  logic [3:0] row_y;
 
-  assign head_x = target_position[target_head][15:0];
-  assign head_y = target_position[target_head][31:16];
-  assign bin_x = head_x[15:8];
-  assign bin_y = head_y[15:8];
-  assign side_x = head_x[7] ? bin_x + 1'b1 : bin_x - 1'b1;
-  assign side_y = head_y[7] ? bin_y + 1'b1 : bin_y - 1'b1;
+  assign bin_x = target_position[target_head][12:8];
+  assign bin_y = target_position[target_head][27:24];
+  assign side_x = target_position[target_head][7] ? bin_x + 1'b1 : bin_x - 1'b1;
+  assign side_y = target_position[target_head][23] ? bin_y + 1'b1 : bin_y - 1'b1;
   assign row_y = pair ? side_y : bin_y;
 
-  always_comb begin
-    bin_row[bin_x[0]] = {row_y[3:0], bin_x[4:1]};
-    bin_row[side_x[0]] = {row_y[3:0], side_x[4:1]};
-  end
+  // the two columns always lie in different memories
+  assign bin_row[0] = side_x[0] ? {row_y, bin_x[4:1]} : {row_y, side_x[4:1]};
+  assign bin_row[1] = bin_x[0] ? {row_y, bin_x[4:1]} : {row_y, side_x[4:1]};
 
   assign bin_request = target_valid[target_head] && target_geometry_ready[target_head] &&
                        (pool_free > pairs_in_flight);
@@ -261,7 +256,7 @@ module neighbor_search
       target_slot[target_tail] <= allocate_slot;
     end
     if (target_geometry_valid) begin
-      target_position[geometry_index] <= target_geometry_data[31:0];
+      target_position[geometry_index] <= target_geometry_data;
     end
   end
 
@@ -298,6 +293,7 @@ module neighbor_search
   logic [PAIR_SLOTS-1:0] keep;
   logic [PAIR_SLOTS-1:0][1:0] producer_stage;
   logic [PAIR_SLOTS-1:0][SLOT_BITS-1:0] distance;
+  logic [PAIR_SLOTS-1:0][SLOT_BITS-1:0] producer_epoch;
   logic [PAIR_SLOTS-1:0] dependent;
   logic [PAIR_SLOTS-1:0][TAG_BITS-1:0] producer;
   logic [PAIR_SLOTS-1:0][RANK_BITS-1:0] rank;
@@ -317,9 +313,8 @@ module neighbor_search
       end
     end
     for (int index = 0; index < PAIR_SLOTS; index++) begin
-      logic [SLOT_BITS-1:0] producer_epoch;
       age[index] = filter_epoch - row_slot[index];
-      keep[index] = row_present[index] && (age[index] > SLOT_BITS'(AGES[filter_stage])) &&
+      keep[index] = row_present[index] && (age[index] > target_age(filter_stage)) &&
                     (age[index] <= filter_run_age) && (age[index] < SLOT_BITS'(AGE_LIMIT));
       if (age[index] <= SLOT_BITS'(A2)) begin
         producer_stage[index] = 2'd0;
@@ -331,13 +326,51 @@ module neighbor_search
         producer_stage[index] = 2'd2;
         distance[index] = age[index] - SLOT_BITS'(A3);
       end
-      producer_epoch = filter_epoch - distance[index];
-      producer[index] = producer_tag[producer_epoch[PRODUCER_BITS-1:0]][producer_stage[index]];
+      producer_epoch[index] = filter_epoch - distance[index];
+    end
+  end
+
+  // producer lookup, a cycle after the ages
+  logic classify_valid;
+  logic classify_last;
+  logic [TAG_BITS-1:0] classify_tag;
+  logic [PAIR_SLOTS-1:0] classify_keep;
+  logic [PAIR_SLOTS-1:0][SLOT_BITS-1:0] classify_slot;
+  logic [PAIR_SLOTS-1:0][1:0] classify_stage;
+  logic [PAIR_SLOTS-1:0][SLOT_BITS-1:0] classify_epoch;
+  logic [PAIR_SLOTS-1:0][RANK_BITS-1:0] classify_distance;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      classify_valid <= 1'b0;
+    end else begin
+      classify_valid <= bin_response_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    classify_last <= read_last[2];
+    classify_tag <= read_tag[2];
+    classify_keep <= keep;
+    classify_slot <= row_slot;
+    classify_stage <= producer_stage;
+    classify_epoch <= producer_epoch;
+    for (int index = 0; index < PAIR_SLOTS; index++) begin
+      classify_distance[index] <= distance[index][RANK_BITS-1:0];
+    end
+  end
+
+  always_comb begin
+    for (int index = 0; index < PAIR_SLOTS; index++) begin
+      logic [SLOT_BITS-1:0] behind;
+      behind = search_epoch - classify_epoch[index];
+      producer[index] = producer_tag[classify_epoch[index][PRODUCER_BITS-1:0]][classify_stage[index]];
       // the table entry of an epoch PRODUCER_EPOCHS or more behind the search is reused, but its update is ready
-      dependent[index] = ((search_epoch - producer_epoch) < SLOT_BITS'(PRODUCER_EPOCHS)) &&
-                         producer_busy[producer_epoch[PRODUCER_BITS-1:0]][producer_stage[index]] &&
+      dependent[index] = (behind < SLOT_BITS'(PRODUCER_EPOCHS)) &&
+                         producer_busy[classify_epoch[index][PRODUCER_BITS-1:0]][classify_stage[index]] &&
                          !(ready_valid && (ready_tag == producer[index]));
-      rank[index] = dependent[index] ? RANK_BITS'(PRODUCER_EPOCHS) - RANK_BITS'(distance[index][PRODUCER_BITS-1:0]) : '0;
+      // later producers rank higher
+      rank[index] = dependent[index] ? RANK_BITS'(PRODUCER_EPOCHS) - classify_distance[index] : '0;
     end
   end
 
@@ -354,15 +387,15 @@ module neighbor_search
     if (!rst_n) begin
       filter_valid <= 1'b0;
     end else begin
-      filter_valid <= bin_response_valid;
+      filter_valid <= classify_valid;
     end
   end
 
   always_ff @(posedge gclk) begin
-    filter_last <= read_last[2];
-    filter_tag <= read_tag[2];
-    filter_keep <= keep;
-    filter_slot <= row_slot;
+    filter_last <= classify_last;
+    filter_tag <= classify_tag;
+    filter_keep <= classify_keep;
+    filter_slot <= classify_slot;
     filter_producer <= producer;
     filter_rank <= rank;
     for (int index = 0; index < PAIR_SLOTS; index++) begin
@@ -461,7 +494,7 @@ module neighbor_search
     end
   end
 
-  assign search_drained = (target_valid == '0) && (read_valid == '0) && !filter_valid;
+  assign search_drained = (target_valid == '0) && (read_valid == '0) && !classify_valid && !filter_valid;
   assign busy = head_present || !search_drained || held_valid;
 
 endmodule

@@ -4,10 +4,13 @@ module shot_emit
   input  logic gclk,
   input  logic rst_n,
   input  logic emit_prepare,
+  // the index runs modulo twice the buffer so that a full buffer is told from an empty one
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [3:0] emit_prepare_index,
   input  logic [76:0] emit_prepare_fields,
   input  logic emit_finish,
   input  logic [3:0] emit_finish_index,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [20:0] emit_finish_fields,
   output logic [3:0] emit_head,
   output logic emitted,

@@ -5,7 +5,10 @@ module shot_ingest
   input  logic rst_n,
   // input word from the skid buffer
   input  logic shot_valid,
+  // verilator lint_off UNUSEDSIGNAL
+  // bits 127:93 of the input word are ignored
   input  logic [127:0] shot_data,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic shot_allowed,
   output logic shot_pop,
   // search position
@@ -25,10 +28,13 @@ module shot_ingest
   output logic [31:0] write_dose_data,
   input  logic write_grant,
   // read data of the removal read
+  // the previous occupant's position and listed flag
   input  logic removal_geometry_valid,
-  input  logic [63:0] removal_geometry_data,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [31:0] removal_geometry_data,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic removal_dose_valid,
-  input  logic [31:0] removal_dose_data,
+  input  logic removal_listed,
   // bin rows
   output logic update_request,
   output logic update_urgent,
@@ -131,7 +137,6 @@ module shot_ingest
   logic [1:0][SLOT_BITS-1:0] block_age_next;
   logic [2:0] targets;
   logic [SLOT_BITS-1:0] run_age_next;
-  localparam int AGES [3] = '{A1, A2, A3};
 
   always_comb begin
     for (int block = 0; block < 2; block++) begin
@@ -143,10 +148,10 @@ module shot_ingest
       block_age_next = {SLOT_BITS'(0), block_age_next[1]};
     end
     for (int stage = 0; stage < 3; stage++) begin
-      targets[stage] = entry_count >= SLOT_BITS'(AGES[stage]);
+      targets[stage] = entry_count >= target_age(2'(stage));
       for (int block = 0; block < 2; block++) begin
-        if (block_valid_next[block] && (block_age_next[block] >= SLOT_BITS'(AGES[stage])) &&
-            (block_age_next[block] <= SLOT_BITS'(AGES[stage] + BLOCK - 1))) begin
+        if (block_valid_next[block] && (block_age_next[block] >= target_age(2'(stage))) &&
+            (block_age_next[block] <= target_age(2'(stage)) + SLOT_BITS'(BLOCK - 1))) begin
           targets[stage] = 1'b0;
         end
       end
@@ -337,7 +342,7 @@ module shot_ingest
       end
       if (removal_dose_valid) begin
         dose_wait[dose_index] <= 1'b0;
-        previous_listed[dose_index] <= removal_dose_data[25];
+        previous_listed[dose_index] <= removal_listed;
       end
       if (finish) begin
         queue_valid[head] <= 1'b0;

@@ -4,7 +4,7 @@ module update_tracker
   input  logic gclk,
   input  logic rst_n,
   // allocation by the search
-  input  logic [SLOT_BITS-1:0] search_epoch,
+  input  logic [EPOCH_BITS-1:0] search_epoch,
   input  logic allocate,
   input  logic [1:0] allocate_stage,
   input  logic [SLOT_BITS-1:0] allocate_epoch,
@@ -19,7 +19,7 @@ module update_tracker
   input  logic [63:0] target_geometry_data,
   input  logic target_dose_valid,
   input  logic [TAG_BITS-1:0] target_dose_tag,
-  input  logic [31:0] target_dose_data,
+  input  logic [DOSE_WORD_BITS-1:0] target_dose_data,
   // last term granted, one cycle after the grant
   input  logic final_grant_valid,
   input  logic [TAG_BITS-1:0] final_grant_tag,
@@ -86,12 +86,7 @@ module update_tracker
   // a new update reserves a bypass entry and, at the third update, an output slot
   logic [BYPASS_COUNT_BITS:0] used_count;
 
-  always_comb begin
-    used_count = (BYPASS_COUNT_BITS + 1)'(bypass_count);
-    for (int tag = 0; tag < TAGS; tag++) begin
-      used_count = used_count + (BYPASS_COUNT_BITS + 1)'(in_use[tag]);
-    end
-  end
+  assign used_count = (BYPASS_COUNT_BITS + 1)'(bypass_count) + (BYPASS_COUNT_BITS + 1)'($countones(in_use));
 
   assign allocate_room = (used_count < (BYPASS_COUNT_BITS + 1)'(BYPASS_ENTRIES)) && ((emit_next - emit_head) < 4'(EMIT_ENTRIES));
 
@@ -153,7 +148,7 @@ module update_tracker
       target_geometry[target_geometry_tag] <= target_geometry_data;
     end
     if (target_dose_valid) begin
-      target_word[target_dose_tag] <= target_dose_data[DOSE_WORD_BITS-1:0];
+      target_word[target_dose_tag] <= target_dose_data;
     end
   end
 
@@ -167,8 +162,8 @@ module update_tracker
   always_comb begin
     oldest_age = '0;
     for (int tag = 0; tag < TAGS; tag++) begin
-      if (active[tag] && ((EPOCH_BITS'(search_epoch) - EPOCH_BITS'(tag_epoch[tag])) > oldest_age)) begin
-        oldest_age = EPOCH_BITS'(search_epoch) - EPOCH_BITS'(tag_epoch[tag]);
+      if (active[tag] && ((search_epoch - EPOCH_BITS'(tag_epoch[tag])) > oldest_age)) begin
+        oldest_age = search_epoch - EPOCH_BITS'(tag_epoch[tag]);
       end
     end
   end
@@ -177,7 +172,7 @@ module update_tracker
     if (!rst_n) begin
       written_epoch <= '1;
     end else begin
-      written_epoch <= EPOCH_BITS'(search_epoch) - oldest_age - 1'b1;
+      written_epoch <= search_epoch - oldest_age - 1'b1;
     end
   end
 

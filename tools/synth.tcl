@@ -36,7 +36,9 @@ set_thread_count $::env(THREADS)
 read_rtl -top $top -ignore_assertions {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# the inner stages and the hints guide the equivalence check to the RTL
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
+write_hints $out/hints
 
 report_results > $out/results.rpt
 report_cell_usage -flat > $out/cells.rpt

@@ -58,13 +58,16 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
 
 # resets
 # both resets assert asynchronously and release through reset synchronizers, so the ports keep a bound of
-# one period of their own clock and have no hold check
+# one period of their own clock and have no hold check; the input delays only tie each port to its clock
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock clk_reg 0 [get_ports rst_reg_n]
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_reg_n]
 set_false_path -hold -from [get_ports rst_reg_n]
 
 # scan ports
-# the chain ends carry no function outside shift, which the shift constraints time; scan_in needs no
-# exception, since scan_en holds every scan mux on its functional input
-set_false_path -to [get_ports scan_out*]
+# the chains carry nothing in functional mode, where scan_en holds every scan mux on its functional input;
+# their ends get a plain budget so that every port is timed
+set_input_delay {*}$core 0 [get_ports scan_in*]
+set_output_delay {*}$core 0 [get_ports scan_out*]

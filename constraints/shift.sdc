@@ -63,7 +63,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
 
 # resets
 # scan_mode passes both resets around their synchronizers, so they reach the flops directly and keep a
-# bound of one shift period with no hold check
+# bound of one shift period with no hold check; the input delays only tie each port to its clock
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock clk_reg 0 [get_ports rst_reg_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_reg_n]

@@ -21,8 +21,9 @@ VTS := RVT LVT SLVT
 
 # cells barred in synthesis and layout
 # the kit's small drive strengths are barred to ease congestion; flops whose scan twin differs in
-# output polarity, falling-edge flops and latches are barred so that the scan swap serves every flop
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+# output polarity, falling-edge flops and latches are barred so that the scan swap serves every flop; the
+# clock inverters are kept off data nets, where repair took them for the scan_en tree
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* CKINVDC*
 
 # synthesis
 SYNTH_DIR := build/flow/synth
@@ -44,12 +45,50 @@ MACRO_HALO := 1.0
 # scan
 # flops that keep no scan twin must sit in a reset synchronizer, told by its instance name
 RESET_SYNC_PATTERN := (reset|rst)[a-z_0-9]*[./]
+SCAN_CHAINS := 16
+# a synchronizer's first stage, which must not end a chain
+SYNC_FIRST_STAGE_PATTERN := _sync[./]capture
+# how many flops ahead the chain order looks for one on the same clock gate
+SCAN_GATE_WINDOW := 16
 
 # placement
 TAP_CELL := TAPCELL_ASAP7_75t_R
 TAP_DISTANCE := 25
 PLACE_DENSITY := 0.60
 
+# timing corners of the stages from the clock tree on
+TIMING_CORNERS := SS FF
+
+# clock tree
+# SLVT buffers in clusters of up to 32 sinks took the insertion at SS from 342 to 277 ps against LVT in
+# clusters of 24, and with it the part of every path that the derates take
+MACRO_CLOCK_PIN := clk
+MACRO_CLOCK_BUFFER := BUFx12f_ASAP7_75t_SL
+CLOCK_ROOT_BUFFER := BUFx12f_ASAP7_75t_SL
+CLOCK_BUFFERS := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+CLOCK_MAX_SKEW := 30
+CLOCK_CLUSTER_SIZE := 32
+CLOCK_CLUSTER_DIAMETER := 60
+
+# timing repair margins in ps
+SETUP_MARGIN := 0
+HOLD_MARGIN := 10
+# hold margin of the repair on routed wires, which touches only what misses it
+ROUTED_HOLD_MARGIN := 5
+HOLD_CELLS := $(foreach vt,R L SL,HB1xp67_ASAP7_75t_$(vt) HB2xp67_ASAP7_75t_$(vt) HB3xp67_ASAP7_75t_$(vt) HB4xp67_ASAP7_75t_$(vt))
+
+# routing
+# share of each layer's capacity that global routing keeps back for the detailed router
+ROUTE_ADJUSTMENT := 0.3
+FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# hand-off
+FINAL_DIR := build/flow/final
+VIEW_DIR := build/flow/views
+CELL_GDS := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# the kit draws no SRAM macro
+EMPTY_CELLS := fakeram.*
+
 # reports
 REPORT_DIR := build/flow/reports
-PICTURE_RESOLUTION := 0.25
+PICTURE_RESOLUTION := 0.4

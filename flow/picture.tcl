@@ -4,6 +4,6 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-# placement view, without the supply straps that hide it
+# macros and the routed clock trees, without the supply straps, signal wires and fill that hide them
 save_image -resolution $::env(PICTURE_RESOLUTION) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $::env(PICTURE_FILE)
+  -display_option {Nets/Signal false} -display_option [list "Instances/Physical/Fill cell" false] $::env(PICTURE_FILE)

@@ -246,7 +246,8 @@ def main():
     for net, terminals in design["nets"].items():
         for terminal in terminals:
             by_pin[terminal].append(net)
-    # follow scan_en through the buffer and inverter tree that repair builds, counting inversions
+    # follow scan_en through the buffer and inverter tree that repair builds, counting inversions; repair
+    # may take clock inverters for it too
     start = by_pin[("PIN", "scan_en")]
     reached = {}
     seen = set()
@@ -259,8 +260,8 @@ def main():
         for instance, pin in design["nets"][net]:
             reached.setdefault((instance, pin), set()).add(inverted)
             master = components.get(instance, ("",))[0]
-            if pin == "A" and master.startswith(("BUF", "INV")):
-                queue += [(following, inverted ^ master.startswith("INV")) for following in by_pin[(instance, "Y")]]
+            if pin == "A" and master.startswith(("BUF", "HB", "INV", "CKINV")):
+                queue += [(following, inverted ^ master.startswith(("INV", "CKINV"))) for following in by_pin[(instance, "Y")]]
     enables = [(name, "SE") for name, (master, *_) in components.items() if master.startswith(("SDF", "ICG"))]
     loose = [name for name, pin in enables if reached.get((name, pin)) != {0}]
     if not start:

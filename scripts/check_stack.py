@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 from pathlib import Path
 
 TOP_METAL = 7
 PLATFORM_FILES = ["asap7_tech_7m.lef", "setRC.tcl", "make_tracks.tcl", "rcx_patterns.rules", "asap7_7m.lyt"]
+# the kit's full layer map names the GDS layers above M7 that the reduced one leaves out
+KIT_LAYER_MAP = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/KLayout/asap7.lyt"
 
 
 def above_top(layer):
@@ -82,13 +85,49 @@ def check_klayout(text):
 
 def check_def(text):
     faults = []
-    for layer in sorted(set(re.findall(r"\b(?:LAYER|ROUTED|NEW|FIXED|COVER)\s+([A-Za-z]+\d*)\b", text))):
+    named = set(re.findall(r"\b(?:LAYER|ROUTED|NEW|FIXED|COVER|SHIELD|RECT|POLYGON)\s+([A-Za-z]+\d*)\b", text))
+    # generated vias name their metal and cut layers together
+    for layers in re.findall(r"\+\s+LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", text):
+        named.update(layers)
+    for layer in sorted(named):
         if above_top(layer):
             faults.append(f"geometry on {layer}")
     return faults
 
 
-def check_file(path):
+def layer_numbers(map_text):
+    """GDS layer and datatype of each name in a KLayout technology's layer map"""
+    numbers = {}
+    for name, layer, datatype in re.findall(r"'\s*([A-Za-z0-9]+)(?:\.[A-Z]+)?\s*:\s*(\d+)/(\d+)\s*'", map_text):
+        numbers[(int(layer), int(datatype))] = name
+    return numbers
+
+
+def check_gds(path, map_path):
+    import klayout.db as db
+
+    names = layer_numbers(Path(map_path).read_text())
+    if not names:
+        return [f"no layer map in {map_path}"]
+    layout = db.Layout()
+    layout.read(str(path))
+    faults = []
+    shapes = 0
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        count = sum(cell.shapes(index).size() for cell in layout.each_cell())
+        shapes += count
+        name = names.get((info.layer, info.datatype))
+        if count and name and above_top(name):
+            faults.append(f"{count} shapes on {name} ({info.layer}/{info.datatype})")
+    if not shapes:
+        faults.append("no shapes")
+    return faults
+
+
+def check_file(path, layer_map):
+    if path.suffix == ".gds":
+        return check_gds(path, layer_map)
     text = path.read_text()
     if path.suffix == ".lef":
         return check_lef(text)
@@ -105,7 +144,10 @@ def check_file(path):
 
 def main():
     parser = argparse.ArgumentParser(description=f"fails on any layer, via or rule above M{TOP_METAL}")
-    parser.add_argument("paths", nargs="+", help="a platform folder, or technology, RC, track, extraction, KLayout or DEF files")
+    parser.add_argument("paths", nargs="+",
+                        help="a platform folder, or technology, RC, track, extraction, KLayout, DEF or GDS files")
+    parser.add_argument("--layer-map", default=str(KIT_LAYER_MAP),
+                        help="KLayout technology whose layer map names every GDS layer of the full stack")
     arguments = parser.parse_args()
 
     files = []
@@ -122,7 +164,7 @@ def main():
             print(f"FAIL {path}: missing")
             failed = True
             continue
-        faults = check_file(path)
+        faults = check_file(path, arguments.layer_map)
         for fault in faults:
             print(f"FAIL {path}: {fault}")
         if faults:

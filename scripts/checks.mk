@@ -30,7 +30,7 @@ check-reset-sim: $(CHECK_CELL_MODELS)
 
 # threshold share
 # a DEF, or else a netlist
-SLVT_DEF ?= $(FLOW_DIR)/detail.def
+SLVT_DEF ?= $(FINAL_DIR)/$(DESIGN_TOP).def
 SLVT_NETLIST ?=
 SLVT_LIMIT ?= 35
 
@@ -41,7 +41,7 @@ check-slvt:
 # utilization
 # reported against the target, and held to it only with UTILIZATION_ENFORCE=1, since repair and the tree add cells
 # to the outline fixed at RTL freeze
-UTILIZATION_DEF ?= $(FLOW_DIR)/detail.def
+UTILIZATION_DEF ?= $(FINAL_DIR)/$(DESIGN_TOP).def
 UTILIZATION_TARGET ?= 52
 UTILIZATION_ENFORCE ?=
 
@@ -51,8 +51,8 @@ check-utilization:
 
 # scan shift through every chain
 # the chain file has one line a chain: scan_in port, scan_out port, then the flops from scan_in to scan_out
-SCAN_NETLIST ?= $(FLOW_DIR)/scan.v
-SCAN_CHAIN_FILE ?= $(FLOW_DIR)/scan_chains.txt
+SCAN_NETLIST ?= $(FINAL_DIR)/$(DESIGN_TOP).v
+SCAN_CHAIN_FILE ?= $(REPORT_DIR)/scan_chains.txt
 SCAN_BENCH_CHAINS := $(CHECK_DIR)/scan/chains.txt
 
 check-scan-shift: $(CHECK_CELL_MODELS)
@@ -72,10 +72,10 @@ CHECK_TIMER_SESSION := openroad -no_init -no_splash -exit -threads 1
 
 # clock trees by mode and corner
 # parasitics by corner as CORNER=FILE; without them, estimated from placement
-CLOCK_TREE_DEF ?= $(FLOW_DIR)/detail.def
+CLOCK_TREE_DEF ?= $(FINAL_DIR)/$(DESIGN_TOP).def
 CLOCK_TREE_MODES ?= func=$(FUNC_SDC) shift=$(SHIFT_SDC)
 CLOCK_TREE_CORNERS ?= SS FF TT
-CLOCK_TREE_SPEF ?=
+CLOCK_TREE_SPEF ?= SS=$(FINAL_DIR)/$(DESIGN_TOP)_SS.spef FF=$(FINAL_DIR)/$(DESIGN_TOP)_FF.spef TT=$(FINAL_DIR)/$(DESIGN_TOP)_SS.spef
 
 check-clock-tree: $(TECH_LEF)
 	python3 scripts/check_clock_tree.py --def $(CLOCK_TREE_DEF) --lefs $(TECH_LEF) $(CHECK_LEFS) \
@@ -87,9 +87,9 @@ check-clock-tree: $(TECH_LEF)
 # idle against workload power, standard cells only
 # the netlist is simulated for each window and then timed, from its DEF and parasitics where they are given; each
 # window starts at a fixed time, which the bench checks to lie after the table load and, for the workload, in steady state
-POWER_NETLIST ?= $(FLOW_DIR)/synth/$(DESIGN_TOP).v
-POWER_DEF ?=
-POWER_SPEF ?=
+POWER_NETLIST ?= $(FINAL_DIR)/$(DESIGN_TOP).v
+POWER_DEF ?= $(FINAL_DIR)/$(DESIGN_TOP).def
+POWER_SPEF ?= $(FINAL_DIR)/$(DESIGN_TOP)_SS.spef
 POWER_CASE ?= tests/cases/workload
 POWER_IDLE_START_PS ?= 25000000
 POWER_WORKLOAD_START_PS ?= 45000000

@@ -65,16 +65,43 @@ module bank_arbiter
   localparam int QUEUE = BANK_QUEUE_DEPTH;
   localparam int QUEUE_BITS = $clog2(QUEUE + 1);
   localparam int QUEUE_INDEX_BITS = $clog2(QUEUE);
-  localparam int PAIR_BITS = $clog2(PAIR_BUFFERS);
 
-  // pairs of bin rows from the search, waiting to be sorted into the bank queues
-  logic [PAIR_BUFFERS-1:0] pair_valid;
-  logic [PAIR_BUFFERS-1:0][TAG_BITS-1:0] pair_tag;
-  logic [PAIR_BUFFERS-1:0][PAIR_SLOTS-1:0] pair_mask;
-  logic [PAIR_BUFFERS-1:0][PAIR_SLOTS-1:0][SLOT_BITS-1:0] pair_slot;
-  logic [PAIR_BUFFERS-1:0][PAIR_SLOTS-1:0] pair_dependent;
-  logic [PAIR_BUFFERS-1:0][PAIR_SLOTS-1:0][TAG_BITS-1:0] pair_producer;
-  logic [PAIR_BITS:0] pair_count;
+  // terms and last terms from the search, registered on arrival; both take the same cycle, so that a tag's
+  // count of pending terms is complete before its last term can be granted
+  logic arrival_valid;
+  logic [TAG_BITS-1:0] arrival_tag;
+  logic [PAIR_SLOTS-1:0] arrival_mask;
+  logic [PAIR_SLOTS-1:0][SLOT_BITS-1:0] arrival_slot;
+  logic [PAIR_SLOTS-1:0] arrival_dependent;
+  logic [PAIR_SLOTS-1:0][TAG_BITS-1:0] arrival_producer;
+  logic last_valid;
+  logic [TAG_BITS-1:0] last_tag;
+  logic last_term;
+  logic [SLOT_BITS-1:0] last_slot;
+  logic last_dependent;
+  logic [TAG_BITS-1:0] last_producer;
+
+  // pairs of bin rows: the head pair is sorted into the bank queues, the others wait in a ring
+  localparam int WAITING = PAIR_BUFFERS - 1;
+  localparam int WAIT_BITS = $clog2(WAITING);
+  localparam int COUNT_BITS = $clog2(PAIR_SLOTS + 1);
+
+  logic head_valid;
+  logic [TAG_BITS-1:0] head_tag;
+  logic [PAIR_SLOTS-1:0] head_mask;
+  logic [PAIR_SLOTS-1:0][SLOT_BITS-1:0] head_slot;
+  logic [PAIR_SLOTS-1:0] head_dependent;
+  logic [PAIR_SLOTS-1:0][TAG_BITS-1:0] head_producer;
+  logic [BANKS-1:0][COUNT_BITS-1:0] head_count;
+
+  logic [WAITING-1:0][TAG_BITS-1:0] wait_tag;
+  logic [WAITING-1:0][PAIR_SLOTS-1:0] wait_mask;
+  logic [WAITING-1:0][PAIR_SLOTS-1:0][SLOT_BITS-1:0] wait_slot;
+  logic [WAITING-1:0][PAIR_SLOTS-1:0] wait_dependent;
+  logic [WAITING-1:0][PAIR_SLOTS-1:0][TAG_BITS-1:0] wait_producer;
+  logic [WAIT_BITS-1:0] wait_head;
+  logic [WAIT_BITS-1:0] wait_tail;
+  logic [WAIT_BITS:0] wait_count;
 
   // one queue of pending terms a bank, oldest first
   logic [BANKS-1:0][QUEUE-1:0] queue_valid;
@@ -83,6 +110,8 @@ module bank_arbiter
   logic [BANKS-1:0][QUEUE-1:0] queue_dependent;
   logic [BANKS-1:0][QUEUE-1:0][TAG_BITS-1:0] queue_producer;
   logic [BANKS-1:0][QUEUE_BITS-1:0] queue_count;
+  // room for one and for two more terms, formed with the count
+  logic [BANKS-1:0][1:0] queue_room;
 
   // last terms, one a tag
   logic [TAGS-1:0] final_pending;
@@ -154,17 +183,26 @@ module bank_arbiter
   logic [TAG_BITS-1:0] final_choice;
   logic final_uses_bank;
   logic [BANK_BITS-1:0] final_bank;
+  logic [TAGS-1:0] final_node_found;
+  logic [TAGS-1:0][TAG_BITS-1:0] final_node_tag;
 
   always_comb begin
-    final_found = 1'b0;
-    final_choice = '0;
-    for (int tag = TAGS - 1; tag >= 0; tag--) begin
-      if (final_pending[tag] && (pending_terms[tag] == '0) && !final_dependent_held[tag] &&
-          !(final_has_term[tag] && blocked[final_slot_held[tag][BANK_BITS-1:0]])) begin
-        final_found = 1'b1;
-        final_choice = TAG_BITS'(tag);
+    // the lowest ready tag, by a balanced tree
+    for (int tag = 0; tag < TAGS; tag++) begin
+      final_node_found[tag] = final_pending[tag] && (pending_terms[tag] == '0) && !final_dependent_held[tag] &&
+                              !(final_has_term[tag] && blocked[final_slot_held[tag][BANK_BITS-1:0]]);
+      final_node_tag[tag] = TAG_BITS'(tag);
+    end
+    for (int width = 1; width < TAGS; width = width * 2) begin
+      for (int tag = 0; tag + width < TAGS; tag = tag + 2 * width) begin
+        if (!final_node_found[tag]) begin
+          final_node_found[tag] = final_node_found[tag + width];
+          final_node_tag[tag] = final_node_tag[tag + width];
+        end
       end
     end
+    final_found = final_node_found[0];
+    final_choice = final_node_tag[0];
     final_uses_bank = final_found && final_has_term[final_choice];
     final_bank = final_slot_held[final_choice][BANK_BITS-1:0];
   end
@@ -212,109 +250,231 @@ module bank_arbiter
     end
   end
 
-  // sorting of the head pair into the bank queues, up to two terms a bank a cycle
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      arrival_valid <= 1'b0;
+      last_valid <= 1'b0;
+    end else begin
+      arrival_valid <= insert_valid;
+      last_valid <= final_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    arrival_tag <= insert_tag;
+    arrival_mask <= insert_mask;
+    arrival_slot <= insert_slot;
+    arrival_producer <= insert_producer;
+    for (int index = 0; index < PAIR_SLOTS; index++) begin
+      arrival_dependent[index] <= insert_dependent[index] && !(ready_valid && (insert_producer[index] == ready_tag));
+    end
+    last_tag <= final_tag;
+    last_term <= final_term;
+    last_slot <= final_slot;
+    last_dependent <= final_dependent && !(ready_valid && (final_producer == ready_tag));
+    last_producer <= final_producer;
+  end
+
+  // sorting of the head pair into the bank queues, up to two terms a bank a cycle; each bank's count of
+  // terms in the head pair is kept in a register, so that the end of the pair is known early in the cycle
   logic [BANKS-1:0][1:0] sort_valid;
-  logic [BANKS-1:0][1:0][4:0] sort_index;
-  logic [PAIR_SLOTS-1:0] sorted;
-  logic [PAIR_SLOTS-1:0] head_mask;
+  logic [BANKS-1:0][COUNT_BITS-1:0] sort_taken;
+  logic [BANKS-1:0] bank_done;
 
   always_comb begin
-    head_mask = pair_valid[0] ? pair_mask[0] : '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      sort_valid[bank][0] = (head_count[bank] != '0) && queue_room[bank][0];
+      sort_valid[bank][1] = (head_count[bank] > COUNT_BITS'(1)) && queue_room[bank][1];
+      sort_taken[bank] = COUNT_BITS'(sort_valid[bank][0]) + COUNT_BITS'(sort_valid[bank][1]);
+      bank_done[bank] = head_count[bank] == sort_taken[bank];
+    end
+  end
+
+  // the first and second term of each bank, by a prefix tree over the pair's slots
+  logic [BANKS-1:0][PAIR_SLOTS-1:0] bank_terms;
+  logic [BANKS-1:0][PAIR_SLOTS-1:0] first_term;
+  logic [BANKS-1:0][PAIR_SLOTS-1:0] second_term;
+  logic [BANKS-1:0][1:0][ROW_BITS-1:0] sort_row;
+  logic [BANKS-1:0][1:0][TAG_BITS-1:0] sort_producer;
+  logic [BANKS-1:0][1:0] sort_dependent;
+  logic [PAIR_SLOTS-1:0] sorted;
+
+  always_comb begin
     sorted = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      logic [QUEUE_BITS-1:0] room;
-      room = QUEUE_BITS'(QUEUE) - queue_count[bank];
-      sort_valid[bank] = '0;
-      sort_index[bank] = '0;
-      for (int index = PAIR_SLOTS - 1; index >= 0; index--) begin
-        if (head_mask[index] && (pair_slot[0][index][BANK_BITS-1:0] == BANK_BITS'(bank))) begin
-          sort_valid[bank] = {sort_valid[bank][0], 1'b1};
-          sort_index[bank] = {sort_index[bank][0], 5'(index)};
+      logic [PAIR_SLOTS-1:0] any_below;
+      logic [PAIR_SLOTS-1:0] two_below;
+      logic [PAIR_SLOTS-1:0] any_level;
+      logic [PAIR_SLOTS-1:0] two_level;
+      for (int index = 0; index < PAIR_SLOTS; index++) begin
+        bank_terms[bank][index] = head_mask[index] && (head_slot[index][BANK_BITS-1:0] == BANK_BITS'(bank));
+      end
+
+      // terms at or below each slot: any, and two or more
+      any_below = bank_terms[bank];
+      two_below = '0;
+      for (int distance = 1; distance < PAIR_SLOTS; distance = distance * 2) begin
+        any_level = any_below;
+        two_level = two_below;
+        for (int index = distance; index < PAIR_SLOTS; index++) begin
+          two_below[index] = two_level[index] || two_level[index - distance] ||
+                             (any_level[index] && any_level[index - distance]);
+          any_below[index] = any_level[index] || any_level[index - distance];
         end
       end
-      if (room < QUEUE_BITS'(2)) begin
-        sort_valid[bank][1] = 1'b0;
+      first_term[bank][0] = bank_terms[bank][0];
+      second_term[bank][0] = 1'b0;
+      for (int index = 1; index < PAIR_SLOTS; index++) begin
+        first_term[bank][index] = bank_terms[bank][index] && !any_below[index - 1];
+        second_term[bank][index] = bank_terms[bank][index] && any_below[index - 1] && !two_below[index - 1];
       end
-      if (room == '0) begin
-        sort_valid[bank][0] = 1'b0;
-      end
-      for (int position = 0; position < 2; position++) begin
-        if (sort_valid[bank][position]) begin
-          sorted[sort_index[bank][position]] = 1'b1;
+
+      sort_row[bank] = '0;
+      sort_producer[bank] = '0;
+      sort_dependent[bank] = '0;
+      for (int index = 0; index < PAIR_SLOTS; index++) begin
+        if (first_term[bank][index]) begin
+          sort_row[bank][0] = sort_row[bank][0] | head_slot[index][SLOT_BITS-1:BANK_BITS];
+          sort_producer[bank][0] = sort_producer[bank][0] | head_producer[index];
+          sort_dependent[bank][0] = sort_dependent[bank][0] | head_dependent[index];
         end
+        if (second_term[bank][index]) begin
+          sort_row[bank][1] = sort_row[bank][1] | head_slot[index][SLOT_BITS-1:BANK_BITS];
+          sort_producer[bank][1] = sort_producer[bank][1] | head_producer[index];
+          sort_dependent[bank][1] = sort_dependent[bank][1] | head_dependent[index];
+        end
+      end
+      if (sort_valid[bank][0]) begin
+        sorted = sorted | first_term[bank];
+      end
+      if (sort_valid[bank][1]) begin
+        sorted = sorted | second_term[bank];
       end
     end
   end
 
-  // pair buffers, the oldest at position 0
+  // head pair, loaded from the ring, or from the arrival register when the ring is empty, with the terms of
+  // each bank counted on the way
   logic pair_done;
-  logic [PAIR_BITS:0] pair_write;
+  logic head_load;
+  logic wait_pop;
+  logic wait_push;
+  logic ring_empty;
+  logic front_valid;
+  logic [TAG_BITS-1:0] front_tag;
+  logic [PAIR_SLOTS-1:0] front_mask;
+  logic [PAIR_SLOTS-1:0][SLOT_BITS-1:0] front_slot;
+  logic [PAIR_SLOTS-1:0] front_dependent;
+  logic [PAIR_SLOTS-1:0][TAG_BITS-1:0] front_producer;
+  logic [BANKS-1:0][COUNT_BITS-1:0] front_count;
 
-  assign pair_done = pair_valid[0] && ((pair_mask[0] & ~sorted) == '0);
-  assign pair_write = pair_count - (PAIR_BITS + 1)'(pair_done);
+  assign pair_done = head_valid && (&bank_done);
+  assign head_load = !head_valid || pair_done;
+  assign ring_empty = wait_count == '0;
+  assign wait_pop = head_load && !ring_empty;
+  assign wait_push = arrival_valid && !(head_load && ring_empty);
+  assign front_valid = !ring_empty || arrival_valid;
+  assign front_tag = ring_empty ? arrival_tag : wait_tag[wait_head];
+  assign front_mask = ring_empty ? arrival_mask : wait_mask[wait_head];
+  assign front_slot = ring_empty ? arrival_slot : wait_slot[wait_head];
+  assign front_dependent = ring_empty ? arrival_dependent : wait_dependent[wait_head];
+  assign front_producer = ring_empty ? arrival_producer : wait_producer[wait_head];
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      logic [PAIR_SLOTS-1:0] front_terms;
+      for (int index = 0; index < PAIR_SLOTS; index++) begin
+        front_terms[index] = front_mask[index] && (front_slot[index][BANK_BITS-1:0] == BANK_BITS'(bank));
+      end
+      front_count[bank] = COUNT_BITS'($countones(front_terms));
+    end
+  end
+
+  // the free slot at the tail of the ring takes the arrival register in every cycle, valid or not, so that
+  // the wide write enables come from a register
+  logic [WAITING-1:0] tail_open;
+  logic [WAIT_BITS-1:0] tail_next;
+  logic [WAIT_BITS:0] wait_count_next;
+
+  always_comb begin
+    tail_next = wait_tail;
+    if (wait_push) begin
+      tail_next = (wait_tail == WAIT_BITS'(WAITING - 1)) ? '0 : wait_tail + 1'b1;
+    end
+    wait_count_next = wait_count + (WAIT_BITS + 1)'(wait_push) - (WAIT_BITS + 1)'(wait_pop);
+  end
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      pair_valid <= '0;
-      pair_count <= '0;
+      head_valid <= 1'b0;
+      head_mask <= '0;
+      head_count <= '0;
+      head_dependent <= '0;
+      wait_dependent <= '0;
+      wait_head <= '0;
+      wait_tail <= '0;
+      wait_count <= '0;
+      tail_open <= WAITING'(1);
     end else begin
-      logic [PAIR_BUFFERS-1:0] valid_next;
-      logic [PAIR_BUFFERS-1:0][PAIR_SLOTS-1:0] mask_next;
-      logic [PAIR_BUFFERS-1:0][PAIR_SLOTS-1:0] dependent_next;
-      valid_next = pair_valid;
-      mask_next = pair_mask;
-      dependent_next = pair_dependent;
-      mask_next[0] = pair_mask[0] & ~sorted;
-      for (int buffer = 0; buffer < PAIR_BUFFERS; buffer++) begin
-        for (int index = 0; index < PAIR_SLOTS; index++) begin
-          if (ready_valid && (pair_producer[buffer][index] == ready_tag)) begin
-            dependent_next[buffer][index] = 1'b0;
+      for (int index = 0; index < PAIR_SLOTS; index++) begin
+        if (ready_valid && (head_producer[index] == ready_tag)) begin
+          head_dependent[index] <= 1'b0;
+        end
+        for (int buffer = 0; buffer < WAITING; buffer++) begin
+          if (ready_valid && (wait_producer[buffer][index] == ready_tag)) begin
+            wait_dependent[buffer][index] <= 1'b0;
           end
         end
       end
-      if (pair_done) begin
-        valid_next = valid_next >> 1;
-        mask_next = mask_next >> PAIR_SLOTS;
-        dependent_next = dependent_next >> PAIR_SLOTS;
+      head_mask <= head_mask & ~sorted;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        head_count[bank] <= head_count[bank] - sort_taken[bank];
       end
-      if (insert_valid) begin
-        valid_next[pair_write[PAIR_BITS-1:0]] = 1'b1;
-        mask_next[pair_write[PAIR_BITS-1:0]] = insert_mask;
+      if (head_load) begin
+        head_valid <= front_valid;
+        head_mask <= front_valid ? front_mask : '0;
+        head_count <= front_valid ? front_count : '0;
         for (int index = 0; index < PAIR_SLOTS; index++) begin
-          dependent_next[pair_write[PAIR_BITS-1:0]][index] = insert_dependent[index] &&
-                                                             !(ready_valid && (insert_producer[index] == ready_tag));
+          head_dependent[index] <= front_dependent[index] && !(ready_valid && (front_producer[index] == ready_tag));
         end
       end
-      pair_valid <= valid_next;
-      pair_mask <= mask_next;
-      pair_dependent <= dependent_next;
-      pair_count <= pair_write + (PAIR_BITS + 1)'(insert_valid);
+      if (wait_pop) begin
+        wait_head <= (wait_head == WAIT_BITS'(WAITING - 1)) ? '0 : wait_head + 1'b1;
+      end
+      for (int buffer = 0; buffer < WAITING; buffer++) begin
+        if (tail_open[buffer]) begin
+          for (int index = 0; index < PAIR_SLOTS; index++) begin
+            wait_dependent[buffer][index] <= arrival_dependent[index] &&
+                                             !(ready_valid && (arrival_producer[index] == ready_tag));
+          end
+        end
+      end
+      wait_tail <= tail_next;
+      wait_count <= wait_count_next;
+      for (int buffer = 0; buffer < WAITING; buffer++) begin
+        tail_open[buffer] <= (tail_next == WAIT_BITS'(buffer)) && (wait_count_next != (WAIT_BITS + 1)'(WAITING));
+      end
     end
   end
 
   always_ff @(posedge gclk) begin
-    logic [PAIR_BUFFERS-1:0][TAG_BITS-1:0] tag_next;
-    logic [PAIR_BUFFERS-1:0][PAIR_SLOTS-1:0][SLOT_BITS-1:0] slot_next;
-    logic [PAIR_BUFFERS-1:0][PAIR_SLOTS-1:0][TAG_BITS-1:0] producer_next;
-    tag_next = pair_tag;
-    slot_next = pair_slot;
-    producer_next = pair_producer;
-    if (pair_done) begin
-      tag_next = tag_next >> TAG_BITS;
-      slot_next = slot_next >> (PAIR_SLOTS * SLOT_BITS);
-      producer_next = producer_next >> (PAIR_SLOTS * TAG_BITS);
+    if (head_load) begin
+      head_tag <= front_tag;
+      head_slot <= front_slot;
+      head_producer <= front_producer;
     end
-    if (insert_valid) begin
-      tag_next[pair_write[PAIR_BITS-1:0]] = insert_tag;
-      slot_next[pair_write[PAIR_BITS-1:0]] = insert_slot;
-      producer_next[pair_write[PAIR_BITS-1:0]] = insert_producer;
+    for (int buffer = 0; buffer < WAITING; buffer++) begin
+      if (tail_open[buffer]) begin
+        wait_tag[buffer] <= arrival_tag;
+        wait_mask[buffer] <= arrival_mask;
+        wait_slot[buffer] <= arrival_slot;
+        wait_producer[buffer] <= arrival_producer;
+      end
     end
-    pair_tag <= tag_next;
-    pair_slot <= slot_next;
-    pair_producer <= producer_next;
   end
 
-  assign pool_free = POOL_COUNT_BITS'($countones(~pair_valid));
+  assign pool_free = POOL_COUNT_BITS'(PAIR_BUFFERS) - POOL_COUNT_BITS'(arrival_valid) - POOL_COUNT_BITS'(head_valid) -
+                     POOL_COUNT_BITS'(wait_count);
 
   // bank queues: the granted term leaves, later ones move up, sorted terms join at the end
   always_ff @(posedge gclk) begin
@@ -322,6 +482,7 @@ module bank_arbiter
       queue_valid <= '0;
       queue_dependent <= '0;
       queue_count <= '0;
+      queue_room <= '1;
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
         logic [QUEUE-1:0] valid_next;
@@ -348,14 +509,15 @@ module bank_arbiter
         for (int position = 0; position < 2; position++) begin
           if (sort_valid[bank][position]) begin
             valid_next[count_next[QUEUE_INDEX_BITS-1:0]] = 1'b1;
-            dependent_next[count_next[QUEUE_INDEX_BITS-1:0]] = pair_dependent[0][sort_index[bank][position]] &&
-                                         !(ready_valid && (pair_producer[0][sort_index[bank][position]] == ready_tag));
+            dependent_next[count_next[QUEUE_INDEX_BITS-1:0]] = sort_dependent[bank][position] &&
+                                                               !(ready_valid && (sort_producer[bank][position] == ready_tag));
             count_next = count_next + 1'b1;
           end
         end
         queue_valid[bank] <= valid_next;
         queue_dependent[bank] <= dependent_next;
         queue_count[bank] <= count_next;
+        queue_room[bank] <= {count_next <= QUEUE_BITS'(QUEUE - 2), count_next != QUEUE_BITS'(QUEUE)};
       end
     end
   end
@@ -382,9 +544,9 @@ module bank_arbiter
       end
       for (int position = 0; position < 2; position++) begin
         if (sort_valid[bank][position]) begin
-          row_next[count_next[QUEUE_INDEX_BITS-1:0]] = pair_slot[0][sort_index[bank][position]][SLOT_BITS-1:BANK_BITS];
-          tag_next[count_next[QUEUE_INDEX_BITS-1:0]] = pair_tag[0];
-          producer_next[count_next[QUEUE_INDEX_BITS-1:0]] = pair_producer[0][sort_index[bank][position]];
+          row_next[count_next[QUEUE_INDEX_BITS-1:0]] = sort_row[bank][position];
+          tag_next[count_next[QUEUE_INDEX_BITS-1:0]] = head_tag;
+          producer_next[count_next[QUEUE_INDEX_BITS-1:0]] = sort_producer[bank][position];
           count_next = count_next + 1'b1;
         end
       end
@@ -395,9 +557,9 @@ module bank_arbiter
   end
 
   // terms of each update not yet granted
-  logic [5:0] insert_count;
+  logic [5:0] arrival_count;
 
-  assign insert_count = 6'($countones(insert_mask));
+  assign arrival_count = 6'($countones(arrival_mask));
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -409,7 +571,7 @@ module bank_arbiter
           taken[bank] = granted[bank] && (grant_tag[bank] == TAG_BITS'(tag));
         end
         pending_terms[tag] <= pending_terms[tag] - 6'($countones(taken)) +
-                              ((insert_valid && (insert_tag == TAG_BITS'(tag))) ? insert_count : 6'd0);
+                              ((arrival_valid && (arrival_tag == TAG_BITS'(tag))) ? arrival_count : 6'd0);
       end
     end
   end
@@ -428,18 +590,18 @@ module bank_arbiter
       if (final_found) begin
         final_pending[final_choice] <= 1'b0;
       end
-      if (final_valid) begin
-        final_pending[final_tag] <= 1'b1;
-        final_dependent_held[final_tag] <= final_term && final_dependent && !(ready_valid && (final_producer == ready_tag));
+      if (last_valid) begin
+        final_pending[last_tag] <= 1'b1;
+        final_dependent_held[last_tag] <= last_term && last_dependent && !(ready_valid && (last_producer == ready_tag));
       end
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (final_valid) begin
-      final_has_term[final_tag] <= final_term;
-      final_slot_held[final_tag] <= final_slot;
-      final_producer_held[final_tag] <= final_producer;
+    if (last_valid) begin
+      final_has_term[last_tag] <= last_term;
+      final_slot_held[last_tag] <= last_slot;
+      final_producer_held[last_tag] <= last_producer;
     end
   end
 
@@ -491,6 +653,6 @@ module bank_arbiter
     access_dose_wdata <= (source == SOURCE_WRITE_BACK) ? write_back_data : entry_dose_data;
   end
 
-  assign busy = (|pair_valid) || (|queue_valid) || (|final_pending);
+  assign busy = arrival_valid || last_valid || head_valid || (wait_count != '0) || (|queue_valid) || (|final_pending);
 
 endmodule

@@ -35,8 +35,8 @@ module bin_index
     logic [BIN_CAPACITY-1:0][SLOT_BITS-1:0] slots;
   } row_t;
 
-  // update sequence after the grant: phase 0 insert read, 2 removal write, 3 insert write
-  logic [3:0] phase;
+  // update sequence after the grant: phase 0 insert read, 2 removal write, 3 purge, 4 insert write
+  logic [4:0] phase;
   logic remove_active;
   logic insert_active;
   logic remove_column;
@@ -47,7 +47,7 @@ module bin_index
   logic [SLOT_BITS-1:0] run_age;
   logic update_busy;
 
-  assign update_busy = |phase[3:0];
+  assign update_busy = |phase;
   // searches go first while ingest is far enough ahead
   assign update_grant = update_request && !update_busy && (!search_request || update_urgent);
 
@@ -55,7 +55,7 @@ module bin_index
     if (!rst_n) begin
       phase <= '0;
     end else begin
-      phase <= {phase[2:0], update_grant};
+      phase <= {phase[3:0], update_grant};
     end
   end
 
@@ -98,7 +98,7 @@ module bin_index
         update_write[column] = 1'b1;
         update_port_row[column] = remove_row;
       end
-      if (phase[3] && insert_active && (insert_column == 1'(column))) begin
+      if (phase[4] && insert_active && (insert_column == 1'(column))) begin
         update_port[column] = 1'b1;
         update_write[column] = 1'b1;
         update_port_row[column] = insert_row;
@@ -222,12 +222,8 @@ module bin_index
   // purge of entries older than the run start, then insert; rows are kept in entry order,
   // so the purged slots are always a prefix
   row_t insert_source;
-  logic [BIN_CAPACITY-1:0] older;
-  logic [BIN_COUNT_BITS-1:0] purge_count;
-  logic [BIN_COUNT_BITS-1:0] kept_count;
-  row_t purged_row;
-  logic insert_fits;
   logic [BIN_CAPACITY-1:0][SLOT_BITS-1:0] insert_age;
+  logic [BIN_CAPACITY-1:0] older;
 
   always_comb begin
     insert_source = read_data[insert_column];
@@ -241,19 +237,38 @@ module bin_index
       insert_age[position] = slot - insert_source.slots[position];
       older[position] = (BIN_COUNT_BITS'(position) < insert_source.count) && (insert_age[position] > run_age);
     end
+  end
+
+  // the ages are compared a cycle ahead of the compaction and insert
+  row_t purge_source;
+  logic [BIN_CAPACITY-1:0] purge_older;
+
+  always_ff @(posedge gclk) begin
+    if (phase[3]) begin
+      purge_source <= insert_source;
+      purge_older <= older;
+    end
+  end
+
+  logic [BIN_COUNT_BITS-1:0] purge_count;
+  logic [BIN_COUNT_BITS-1:0] kept_count;
+  row_t purged_row;
+  logic insert_fits;
+
+  always_comb begin
     purge_count = '0;
     for (int position = BIN_CAPACITY - 1; position >= 0; position--) begin
-      if (!older[position]) begin
+      if (!purge_older[position]) begin
         purge_count = BIN_COUNT_BITS'(position);
       end
     end
-    if (&older) begin
+    if (&purge_older) begin
       purge_count = BIN_COUNT_BITS'(BIN_CAPACITY);
     end
-    kept_count = insert_source.count - purge_count;
-    purged_row = insert_source;
+    kept_count = purge_source.count - purge_count;
+    purged_row = purge_source;
     purged_row.count = kept_count;
-    purged_row.slots = insert_source.slots >> (SLOT_BITS * purge_count);
+    purged_row.slots = purge_source.slots >> (SLOT_BITS * purge_count);
     insert_fits = kept_count < BIN_COUNT_BITS'(BIN_CAPACITY);
     inserted_row = purged_row;
     if (insert_fits) begin
@@ -268,9 +283,9 @@ module bin_index
       update_listed <= 1'b0;
       update_overflow <= 1'b0;
     end else begin
-      update_done <= phase[3];
-      update_listed <= phase[3] && insert_active && insert_fits;
-      update_overflow <= phase[3] && insert_active && !insert_fits;
+      update_done <= phase[4];
+      update_listed <= phase[4] && insert_active && insert_fits;
+      update_overflow <= phase[4] && insert_active && !insert_fits;
     end
   end
 

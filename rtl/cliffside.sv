@@ -682,7 +682,14 @@ module cliffside
     .busy(unit_busy[5])
   );
 
-  assign shot_emitted = shot_out_valid && shot_out_ready;
+  // the counter takes the output transfer a cycle late, so that the port's input delay ends at a register
+  always_ff @(posedge gclk) begin
+    if (!core_rst_n) begin
+      shot_emitted <= 1'b0;
+    end else begin
+      shot_emitted <= shot_out_valid && shot_out_ready;
+    end
+  end
 
   // status and clock enable
   engine_status u_engine_status (

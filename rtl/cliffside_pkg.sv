@@ -38,7 +38,7 @@ package cliffside_pkg;
 
   // terms read from one pair of bin rows
   localparam int PAIR_SLOTS = 2 * BIN_CAPACITY;
-  localparam int PAIR_BUFFERS = 6;
+  localparam int PAIR_BUFFERS = 7;
   localparam int POOL_COUNT_BITS = $clog2(PAIR_BUFFERS + 1);
   localparam int BANK_QUEUE_DEPTH = 8;
 
@@ -52,7 +52,7 @@ package cliffside_pkg;
   localparam int PRODUCER_BITS = 4;
   localparam int RANK_BITS = PRODUCER_BITS;
   localparam int EPOCH_BITS = PRODUCER_BITS + 1;
-  localparam int BYPASS_ENTRIES = 32;
+  localparam int BYPASS_ENTRIES = 24;
   localparam int BYPASS_COUNT_BITS = $clog2(BYPASS_ENTRIES + 1);
   localparam int EMIT_ENTRIES = 8;
 

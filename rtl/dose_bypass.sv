@@ -39,17 +39,16 @@ module dose_bypass
   logic [ENTRIES-1:0][EPOCH_BITS-1:0] epoch;
   logic [ENTRIES-1:0][DOSE_WORD_BITS-1:0] word;
 
-  // lookups
+  // lookups; an update has at most one entry, so the matches are merged by an OR tree
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lookup_hit[lane] = 1'b0;
+      logic [ENTRIES-1:0] match;
       lookup_dose[lane] = '0;
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (valid[entry] && (slot[entry] == lookup_slot[lane]) && (stage[entry] == lookup_stage[lane])) begin
-          lookup_hit[lane] = 1'b1;
-          lookup_dose[lane] = word[entry][11:0];
-        end
+        match[entry] = valid[entry] && (slot[entry] == lookup_slot[lane]) && (stage[entry] == lookup_stage[lane]);
+        lookup_dose[lane] = lookup_dose[lane] | (word[entry][11:0] & {12{match[entry]}});
       end
+      lookup_hit[lane] = |match;
       if (insert && (insert_slot == lookup_slot[lane]) && (insert_stage == lookup_stage[lane])) begin
         lookup_hit[lane] = 1'b1;
         lookup_dose[lane] = insert_word[11:0];

@@ -113,18 +113,29 @@ module neighbor_search
   assign record_pop = step && (stage == 2'd2);
   assign allocate_stage = stage;
   assign allocate_epoch = search_epoch;
-  assign allocate_slot = search_epoch - target_age(stage);
+
+  // the next target slot is registered with the step because it drives many registers
+  logic [SLOT_BITS-1:0] second_slot;
+  logic [SLOT_BITS-1:0] third_slot;
+  logic [SLOT_BITS-1:0] next_first_slot;
+
+  assign second_slot = search_epoch - SLOT_BITS'(A2);
+  assign third_slot = search_epoch - SLOT_BITS'(A3);
+  assign next_first_slot = search_epoch - SLOT_BITS'(A1 - 1);
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       stage <= '0;
       search_epoch <= '0;
+      allocate_slot <= -SLOT_BITS'(A1);
     end else if (step) begin
       if (stage == 2'd2) begin
         stage <= '0;
         search_epoch <= search_epoch + 1'b1;
+        allocate_slot <= next_first_slot;
       end else begin
         stage <= stage + 1'b1;
+        allocate_slot <= (stage == 2'd0) ? second_slot : third_slot;
       end
     end
   end
@@ -316,17 +327,20 @@ module neighbor_search
       age[index] = filter_epoch - row_slot[index];
       keep[index] = row_present[index] && (age[index] > target_age(filter_stage)) &&
                     (age[index] <= filter_run_age) && (age[index] < SLOT_BITS'(AGE_LIMIT));
+      // the producer's epoch is the neighbor's entry plus the producer's target age
       if (age[index] <= SLOT_BITS'(A2)) begin
         producer_stage[index] = 2'd0;
         distance[index] = age[index] - SLOT_BITS'(A1);
+        producer_epoch[index] = row_slot[index] + SLOT_BITS'(A1);
       end else if (age[index] <= SLOT_BITS'(A3)) begin
         producer_stage[index] = 2'd1;
         distance[index] = age[index] - SLOT_BITS'(A2);
+        producer_epoch[index] = row_slot[index] + SLOT_BITS'(A2);
       end else begin
         producer_stage[index] = 2'd2;
         distance[index] = age[index] - SLOT_BITS'(A3);
+        producer_epoch[index] = row_slot[index] + SLOT_BITS'(A3);
       end
-      producer_epoch[index] = filter_epoch - distance[index];
     end
   end
 
@@ -403,13 +417,66 @@ module neighbor_search
     end
   end
 
-  assign pair_done = filter_valid;
+  // best candidate for the last term by a balanced tree of comparisons, a cycle ahead of its use; on equal
+  // ranks the lower slot wins
+  logic [PAIR_SLOTS-1:0] node_found;
+  logic [PAIR_SLOTS-1:0][4:0] node_index;
+  logic [PAIR_SLOTS-1:0][RANK_BITS-1:0] node_rank;
+
+  always_comb begin
+    for (int index = 0; index < PAIR_SLOTS; index++) begin
+      node_found[index] = filter_keep[index];
+      node_index[index] = 5'(index);
+      node_rank[index] = filter_rank[index];
+    end
+    for (int width = 1; width < PAIR_SLOTS; width = width * 2) begin
+      for (int index = 0; index + width < PAIR_SLOTS; index = index + 2 * width) begin
+        if (node_found[index + width] && (!node_found[index] || (node_rank[index + width] > node_rank[index]))) begin
+          node_found[index] = 1'b1;
+          node_index[index] = node_index[index + width];
+          node_rank[index] = node_rank[index + width];
+        end
+      end
+    end
+  end
+
+  logic choice_valid;
+  logic choice_last;
+  logic [TAG_BITS-1:0] choice_tag;
+  logic [PAIR_SLOTS-1:0] choice_keep;
+  logic [PAIR_SLOTS-1:0][SLOT_BITS-1:0] choice_slot;
+  logic [PAIR_SLOTS-1:0] choice_dependent;
+  logic [PAIR_SLOTS-1:0][TAG_BITS-1:0] choice_producer;
+  logic choice_found;
+  logic [4:0] choice_index;
+  logic [RANK_BITS-1:0] choice_rank;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      choice_valid <= 1'b0;
+    end else begin
+      choice_valid <= filter_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    choice_last <= filter_last;
+    choice_tag <= filter_tag;
+    choice_keep <= filter_keep;
+    choice_slot <= filter_slot;
+    choice_producer <= filter_producer;
+    for (int index = 0; index < PAIR_SLOTS; index++) begin
+      choice_dependent[index] <= filter_dependent[index] && !(ready_valid && (ready_tag == filter_producer[index]));
+    end
+    choice_found <= node_found[0];
+    choice_index <= node_index[0];
+    choice_rank <= node_rank[0];
+  end
+
+  assign pair_done = choice_valid;
 
   // the most recently produced dependency of an update is held back as its last term
   logic [PAIR_SLOTS-1:0] current_dependent;
-  logic best_found;
-  logic [4:0] best_index;
-  logic [RANK_BITS-1:0] best_rank;
   logic held_valid;
   logic [SLOT_BITS-1:0] held_slot;
   logic held_dependent;
@@ -421,38 +488,28 @@ module neighbor_search
 
   always_comb begin
     for (int index = 0; index < PAIR_SLOTS; index++) begin
-      current_dependent[index] = filter_dependent[index] && !(ready_valid && (ready_tag == filter_producer[index]));
-    end
-    best_found = 1'b0;
-    best_index = '0;
-    best_rank = '0;
-    for (int index = 0; index < PAIR_SLOTS; index++) begin
-      if (filter_keep[index] && (!best_found || (filter_rank[index] > best_rank))) begin
-        best_found = 1'b1;
-        best_index = 5'(index);
-        best_rank = filter_rank[index];
-      end
+      current_dependent[index] = choice_dependent[index] && !(ready_valid && (ready_tag == choice_producer[index]));
     end
     held_dependent_now = held_dependent && !(ready_valid && (ready_tag == held_producer));
-    take = filter_valid && best_found && !held_valid;
-    swap = filter_valid && best_found && held_valid && (best_rank > held_rank);
+    take = choice_valid && choice_found && !held_valid;
+    swap = choice_valid && choice_found && held_valid && (choice_rank > held_rank);
   end
 
   always_comb begin
-    insert_tag = filter_tag;
-    insert_mask = filter_keep;
-    insert_slot = filter_slot;
+    insert_tag = choice_tag;
+    insert_mask = choice_keep;
+    insert_slot = choice_slot;
     insert_dependent = current_dependent;
-    insert_producer = filter_producer;
+    insert_producer = choice_producer;
     if (take) begin
-      insert_mask[best_index] = 1'b0;
+      insert_mask[choice_index] = 1'b0;
     end
     if (swap) begin
-      insert_slot[best_index] = held_slot;
-      insert_dependent[best_index] = held_dependent_now;
-      insert_producer[best_index] = held_producer;
+      insert_slot[choice_index] = held_slot;
+      insert_dependent[choice_index] = held_dependent_now;
+      insert_producer[choice_index] = held_producer;
     end
-    insert_valid = filter_valid && (|insert_mask);
+    insert_valid = choice_valid && (|insert_mask);
   end
 
   always_ff @(posedge gclk) begin
@@ -463,9 +520,9 @@ module neighbor_search
       held_dependent <= held_dependent_now;
       if (take || swap) begin
         held_valid <= 1'b1;
-        held_dependent <= current_dependent[best_index];
+        held_dependent <= current_dependent[choice_index];
       end
-      if (filter_valid && filter_last) begin
+      if (choice_valid && choice_last) begin
         held_valid <= 1'b0;
       end
     end
@@ -473,28 +530,28 @@ module neighbor_search
 
   always_ff @(posedge gclk) begin
     if (take || swap) begin
-      held_slot <= filter_slot[best_index];
-      held_producer <= filter_producer[best_index];
-      held_rank <= best_rank;
+      held_slot <= choice_slot[choice_index];
+      held_producer <= choice_producer[choice_index];
+      held_rank <= choice_rank;
     end
   end
 
   // the update's search ends with its last term, or with none
   always_comb begin
-    final_valid = filter_valid && filter_last;
-    final_tag = filter_tag;
-    final_term = held_valid || best_found;
+    final_valid = choice_valid && choice_last;
+    final_tag = choice_tag;
+    final_term = held_valid || choice_found;
     final_slot = held_slot;
     final_dependent = held_dependent_now;
     final_producer = held_producer;
     if (take || swap) begin
-      final_slot = filter_slot[best_index];
-      final_dependent = current_dependent[best_index];
-      final_producer = filter_producer[best_index];
+      final_slot = choice_slot[choice_index];
+      final_dependent = current_dependent[choice_index];
+      final_producer = choice_producer[choice_index];
     end
   end
 
-  assign search_drained = (target_valid == '0) && (read_valid == '0) && !classify_valid && !filter_valid;
+  assign search_drained = (target_valid == '0) && (read_valid == '0) && !classify_valid && !filter_valid && !choice_valid;
   assign busy = head_present || !search_drained || held_valid;
 
 endmodule

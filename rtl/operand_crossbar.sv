@@ -33,7 +33,6 @@ module operand_crossbar
   // granted banks packed onto the lanes
   logic [LANES-1:0] assign_valid;
   logic [LANES-1:0][BANK_BITS-1:0] assign_bank;
-  logic [LANES-1:0][1:0] assign_stage;
 
   always_comb begin
     logic [3:0] lane;
@@ -47,9 +46,21 @@ module operand_crossbar
         lane = lane + 1'b1;
       end
     end
+  end
+
+  logic [STAGES-1:0][LANES-1:0] pipe_valid;
+  logic [STAGES-1:0][LANES-1:0][BANK_BITS-1:0] pipe_bank;
+  logic [STAGES-1:0][LANES-1:0][ROW_BITS-1:0] pipe_row;
+  logic [STAGES-1:0][LANES-1:0][TAG_BITS-1:0] pipe_tag;
+  logic [STAGES-1:0][LANES-1:0][1:0] pipe_stage;
+
+  // producer stage of each lane's neighbor, a cycle after the packing
+  logic [LANES-1:0][1:0] assign_stage;
+
+  always_comb begin
     for (int index = 0; index < LANES; index++) begin
       logic [SLOT_BITS-1:0] age;
-      age = tag_epoch[term_tag[assign_bank[index]]] - {term_row[assign_bank[index]], assign_bank[index]};
+      age = tag_epoch[pipe_tag[0][index]] - {pipe_row[0][index], pipe_bank[0][index]};
       if (age <= SLOT_BITS'(A2)) begin
         assign_stage[index] = 2'd0;
       end else if (age <= SLOT_BITS'(A3)) begin
@@ -59,12 +70,6 @@ module operand_crossbar
       end
     end
   end
-
-  logic [STAGES-1:0][LANES-1:0] pipe_valid;
-  logic [STAGES-1:0][LANES-1:0][BANK_BITS-1:0] pipe_bank;
-  logic [STAGES-1:0][LANES-1:0][ROW_BITS-1:0] pipe_row;
-  logic [STAGES-1:0][LANES-1:0][TAG_BITS-1:0] pipe_tag;
-  logic [STAGES-1:0][LANES-1:0][1:0] pipe_stage;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -79,12 +84,14 @@ module operand_crossbar
       pipe_bank[0][lane] <= assign_bank[lane];
       pipe_row[0][lane] <= term_row[assign_bank[lane]];
       pipe_tag[0][lane] <= term_tag[assign_bank[lane]];
-      pipe_stage[0][lane] <= assign_stage[lane];
+      pipe_stage[1][lane] <= assign_stage[lane];
     end
     for (int stage = 1; stage < STAGES; stage++) begin
       pipe_bank[stage] <= pipe_bank[stage-1];
       pipe_row[stage] <= pipe_row[stage-1];
       pipe_tag[stage] <= pipe_tag[stage-1];
+    end
+    for (int stage = 2; stage < STAGES; stage++) begin
       pipe_stage[stage] <= pipe_stage[stage-1];
     end
   end

@@ -158,14 +158,21 @@ module update_tracker
 
   // oldest epoch with an update whose terms may still read a dose
   logic [EPOCH_BITS-1:0] oldest_age;
+  logic [TAGS-1:0][EPOCH_BITS-1:0] age_node;
 
+  // largest age by a balanced tree
   always_comb begin
-    oldest_age = '0;
     for (int tag = 0; tag < TAGS; tag++) begin
-      if (active[tag] && ((search_epoch - EPOCH_BITS'(tag_epoch[tag])) > oldest_age)) begin
-        oldest_age = search_epoch - EPOCH_BITS'(tag_epoch[tag]);
+      age_node[tag] = active[tag] ? search_epoch - EPOCH_BITS'(tag_epoch[tag]) : '0;
+    end
+    for (int width = 1; width < TAGS; width = width * 2) begin
+      for (int tag = 0; tag + width < TAGS; tag = tag + 2 * width) begin
+        if (age_node[tag + width] > age_node[tag]) begin
+          age_node[tag] = age_node[tag + width];
+        end
       end
     end
+    oldest_age = age_node[0];
   end
 
   always_ff @(posedge gclk) begin

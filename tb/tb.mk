@@ -38,7 +38,7 @@ endef
 bench-models: $(BENCH_MODELS)
 
 $(BENCH_DIR)/verilator/obj/bench: $(BENCH_MODELS) design.json $(wildcard rtl/*.sv tb/*.sv)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --x-initial unique --x-assign unique -j $(BENCH_THREADS) --build-jobs $(BENCH_THREADS) \
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal --x-initial unique --x-assign unique -j $(BENCH_THREADS) --build-jobs $(BENCH_THREADS) \
 	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator/obj -o bench $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) \
 	  > $(BENCH_DIR)/verilator/build.log 2>&1 || (tail -20 $(BENCH_DIR)/verilator/build.log; exit 1)
 

@@ -168,12 +168,12 @@ clean-flow:
 # make test is the project's test command: the model, the generated cases, the bench through sign-off, the
 # flow through global placement with its checks, equivalence of that netlist, and the early sign-off
 SIGNOFF_CONFIG := signoff/cliffside.toml
-SIGNOFF_CI_CHECKS := lock,design,bench
+SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: test model-test check-cases cases signoff-ci signoff-early signoff power-sources
 
 test:
-	python3 scripts/run_steps.py --keep-going model-test check-cases signoff-ci ci-place equiv-placed signoff-early check-floorplan
+	python3 scripts/run_steps.py --keep-going model-test check-cases ci-place signoff-ci equiv-placed signoff-early check-floorplan
 
 model-test:
 	python3 -m unittest model/test_model.py
@@ -186,7 +186,7 @@ check-cases:
 	python3 model/generate_cases.py --out build/cases
 	diff -r tests/cases build/cases
 
-signoff-ci:
+signoff-ci: $(PLATFORM_FILES)
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci -j 4
 
 signoff-early: $(FLOW_DIR)/stitch.odb

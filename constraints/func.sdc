@@ -68,6 +68,8 @@ set_false_path -hold -from [get_ports rst_reg_n]
 
 # scan ports
 # the chains carry nothing in functional mode, where scan_en holds every scan mux on its functional input;
-# their ends get a plain budget so that every port is timed
-set_input_delay {*}$core 0 [get_ports scan_in*]
-set_output_delay {*}$core 0 [get_ports scan_out*]
+# their ends get a small budget inside the core period so that every port is timed
+set_input_delay {*}$core -max 200 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 200 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]

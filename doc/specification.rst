@@ -335,3 +335,77 @@ Sizing
 because at 7 or 8 lanes eight single-port banks cannot serve 78 geometry accesses in the cycles that the
 lanes need. The first synthesis sets ``LANES`` within that range to bring the logic cell count nearest
 50,000.
+
+Floorplan
+---------
+
+The block is a rectangle of about 3:2, wider east to west. At RTL freeze the core is sized so that
+standard cells and macros from synthesis fill 52% of it, and the outline is then fixed. Until then the
+flow derives it from each synthesis. The macros stand in two rows along the north and south core edges,
+in R0 or MY only, so that their M4 pins stay on vertical edges:
+
+.. table:: Macro rows, west to east
+
+   =====  ====================================================================================
+   row    macros
+   =====  ====================================================================================
+   north  bin index 0 and 1, each mirrored with its own pin channel; banks W0 to W3
+   south  banks W4 to W6; the clock gap; bank W7; kernel tables K0 to K5 as facing pairs
+   =====  ====================================================================================
+
+A bank's geometry macro is mirrored and its dose macro upright, so that their pins face each other
+across one pin channel of 10 um, which also holds the hold buffers of their inputs. The band between the
+rows holds the logic in data-flow order from west to east: ingest and search beside the bin index, the
+arbiter and crossbar in the middle, then the lanes above the kernel tables, the dose update and the emit.
+The shot input pins are on the west edge between the south row and the bin index macros, the shot output
+pins on the east edge above the kernel tables, and the register port, clocks, resets and scan on the
+south edge, with clk through the widest gap of the south row. The floorplan script finds every macro by
+its master and the index in its instance name, and fails on a missing macro, an overlap, a row that does
+not fit or an edge with no room for its pins.
+
+Signals route on M2 to M7. VDD and VSS run on M1 rails with M2 follow-pins. M5 straps join the rails and
+the macros' M4 supply bars to M6 horizontal and M7 vertical straps, joined at every crossing. Nothing is
+drawn above M7. The chip has nothing above M7 either, so it feeds the block where the straps end on its
+edges: the block's supply pins are the M7 strap ends on the north and south edges and the M6 strap ends
+on the east and west edges, and sign-off is fed at exactly those points. Pitches, widths and pin positions
+are given in the power grid document.
+
+Clocking
+--------
+
+.. table:: Clocks and modes
+
+   =====  ======================  ===========================  =====================
+   mode   clk                     clk_reg                      case analysis
+   =====  ======================  ===========================  =====================
+   func   1.0 ns                  10.0 ns, asynchronous        scan_en 0, scan_mode 0
+   shift  10.0 ns                 10.0 ns                      scan_en 1, scan_mode 1
+   =====  ======================  ===========================  =====================
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes. Timing is signed off at SS (0.63 V,
+100 C) for setup and at SS and FF for hold, with 5% derates on cells and nets and 10% on the macros,
+whose only view is typical. Outside delays count from the mean clock arrival at the registers.
+
+clk enters through the south row's gap. The root gate in ``clock_control`` drives the gated branch, which
+holds the whole engine and every macro's clock pin. The ungated branch holds the input skid buffer, the
+register port's clk side, the reset synchronizers and the gate's enable flop. The enable is high while
+the synchronized core reset is asserted, so every gated flop sees reset edges; otherwise it follows the
+wake and busy terms of the interface specification's "Clock gating" section, held four cycles. Synthesis
+adds enable gates inside the gated branch. Every gate's test enable is scan_en, so shift clocks every
+flop. The tree balances the gated and ungated branches and the macro clock pins against the flops; each
+macro gets a buffer of its own beside its clock pin. clk_reg has its own small tree.
+
+The register port crosses between the clocks through two-flop synchronizers on the request and the
+acknowledge, with the held address, data and read data sampled only under a synchronized level. Both
+resets are asserted asynchronously and released through reset synchronizers. The constraints bound each
+crossing to one period of the capturing clock and remove its hold check.
+
+Scan
+----
+
+Every flop except those of the reset synchronizers is a mux-D scan flop. Sixteen chains are stitched by
+location after the first global placement, one clock domain to a chain (the clk_reg flops have a chain of
+their own), taking a flop on the same clock gate as the one before where one lies near, and no chain ends
+on a synchronizer's first stage. ASAP7's scan flops have only an inverting output, so a chain may invert.
+scan_en has its own buffer tree. The chain order is written with the layout, and a shift simulation on
+the final netlist flushes every chain.

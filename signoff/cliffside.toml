@@ -5,6 +5,10 @@ design = "design.json"
 [vars]
 flow = "build/flow"
 
+# the seven-metal technology, derived from the kit by flow/platform.py, with the kit's cells
+[platform]
+lef = ["build/platform/asap7_tech_7m.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
 [files]
 synth = "$flow/synth/cliffside.v"
 def = "$flow/final/cliffside.def"
@@ -37,6 +41,12 @@ model = ["tb/models/fakeram7_256x32.sv"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
+
+# reserved input bits
+[[allow]]
+what = "unread_input"
+names = ["shot_in_data[93]", "shot_in_data[94]", "shot_in_data[95]", "shot_in_data[96]", "shot_in_data[97]", "shot_in_data[98]", "shot_in_data[99]", "shot_in_data[100]", "shot_in_data[101]", "shot_in_data[102]", "shot_in_data[103]", "shot_in_data[104]", "shot_in_data[105]", "shot_in_data[106]", "shot_in_data[107]", "shot_in_data[108]", "shot_in_data[109]", "shot_in_data[110]", "shot_in_data[111]", "shot_in_data[112]", "shot_in_data[113]", "shot_in_data[114]", "shot_in_data[115]", "shot_in_data[116]", "shot_in_data[117]", "shot_in_data[118]", "shot_in_data[119]", "shot_in_data[120]", "shot_in_data[121]", "shot_in_data[122]", "shot_in_data[123]", "shot_in_data[124]", "shot_in_data[125]", "shot_in_data[126]", "shot_in_data[127]"]
+reason = "bits 127:93 of the input shot word are reserved and ignored, as the interface specification says"
 
 # scan
 [[inserted]]
@@ -76,6 +86,15 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "rst_*"
 driver = "BUFx2_ASAP7_75t_R"
+
+# in functional mode scan_en holds every scan mux on its functional input, so the chain ends carry nothing
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
 
 [[timing.port]]
 name = "scan_*"

@@ -68,6 +68,7 @@
       "+test=idle",
       "+test=stalls +case=mixed +seed=1",
       "+test=stalls +case=gaps +seed=2",
+      "+test=stream +case=contrast +seed=10",
       "+test=overflow +seed=3",
       "+test=core_reset +seed=4",
       "+test=reg_reset +seed=5",

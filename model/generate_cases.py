@@ -327,6 +327,56 @@ def reload_phase(seed, base):
     return shots
 
 
+def steep_curve():
+    # S falls from 1.6 to 0.1 over the first two segments, so doses swing between updates and neighbors
+    points = [52000, 20000, 3200] + [3200 - 100 * segment for segment in range(1, 15)]
+    return [table_word(points[segment], points[segment + 1] - points[segment]) for segment in range(16)]
+
+
+def contrast():
+    rng = random.Random(9)
+    config = config_words(decay_kernel(60000, 12000, 40), steep_curve(), 40)
+    shots = []
+    time = 0x0400_0000
+
+    # the write time stands almost still, so neighbors of any age are in the lag range
+    def add(x, y, w=None, h=None, base=None):
+        nonlocal time
+        time += 1 if len(shots) % 128 == 127 else 0
+        w = integer(rng, 40, 255) if w is None else w
+        h = integer(rng, 40, 255) if h is None else h
+        base = integer(rng, 300, 4095) if base is None else base
+        shots.append(encode_shot(x, y, w, h, time, base))
+
+    # a group on the corner of two bin columns that share bin-index rows, visited three times: the second
+    # visit loses the first as neighbors between its updates, the third comes one window after the first
+    corner = [(x, y, integer(rng, 40, 255), integer(rng, 40, 255), integer(rng, 300, 4095))
+              for x, y in cluster_positions(rng, 0x8100, 0x8100, 30, 6, 20, 4)]
+
+    def corner_visit():
+        for x, y, w, h, base in corner:
+            add(x, y, w, h, base)
+
+    # lines of shots 60 units apart in every other bin row, where an update has few terms and waits on the
+    # update of the shot before it; the second pass runs 100 units beside the first, in reverse line order,
+    # so its older neighbors leave the age margin between updates
+    def line(row, second):
+        y = 0x2030 + 512 * row + (100 if second else 0)
+        return [(0x2200 + 30 + 60 * index, y + integer(rng, -4, 4)) for index in range(128)]
+
+    corner_visit()
+    for row in range(8):
+        for x, y in line(row, False):
+            add(x, y)
+    for row in reversed(range(8)):
+        for x, y in line(row, True):
+            if len(shots) in (1680, 2048):
+                corner_visit()
+            add(x, y)
+    shots[-1] = with_eos(shots[-1])
+    return config, shots
+
+
 class Phase:
     def __init__(self, engine, config, shots, window=None):
         first_shot = len(engine.shots)
@@ -338,7 +388,8 @@ class Phase:
         self.config = config
         self.shots = shots
         self.outputs = engine.outputs[first_output:]
-        self.terms = [sum(entry.terms) for entry in engine.shots[first_shot:]]
+        self.entries = engine.shots[first_shot:]
+        self.terms = [sum(entry.terms) for entry in self.entries]
         self.window = window or (0, len(self.outputs))
         first, last = self.window
         self.window_terms = sum(self.terms[first:last])
@@ -430,6 +481,15 @@ without a reset, and sends 300 shots over the same bins, with entry numbers goin
 Phase b of the reload case: continues from the state that phase a left, with the tables in this folder.
 """)]
 
+    config, shots = contrast()
+    cases["contrast"] = [("", Phase(Engine(), config, shots), """
+One run with the write time almost still and a curve that falls steeply, so doses swing. Lines of
+shots 60 units apart give updates of few terms, each waiting on the update of the shot before it. A
+second pass beside the first, in reverse line order, loses older neighbors between its updates, and
+reaches the slot reuse with its rows in use. A group on a corner of two bin columns that share rows
+is visited three times, the last one window after the first.
+""")]
+
     config = plain_config(3)
     cases["idle"] = [("", Phase(Engine(), config, []), """
 Tables only, no shots.
@@ -455,6 +515,12 @@ def check(cases):
     for event in ("removed", "removal_absent", "purged", "overflow"):
         if not events.get(event):
             failures.append(f"overflow never reaches {event}")
+    phase = cases["contrast"][0][1]
+    for stage in (1, 2):
+        if sum(entry.updates[stage]["new"] != entry.updates[stage - 1]["new"] for entry in phase.entries) < 100:
+            failures.append(f"contrast has fewer than 100 doses that change at update {stage + 1}")
+    if not phase.events.get("removed"):
+        failures.append("contrast never removes a slot")
     if not cases["gaps"][0][1].events.get("purged"):
         failures.append("gaps never purges a row")
     return failures

@@ -581,6 +581,22 @@ module cliffside_tb;
     repeat (1000) @(negedge clk);
   endtask
 
+  // a case streamed with no backpressure, then stopped, with the status and counters read exactly
+  task automatic run_stream();
+    open_case(case_name);
+    load_tables();
+    in_enable = 1;
+    engine_start();
+    wait_outputs(out_total, case_name);
+    final_checks(in_total, out_total, terms_sum, out_meta[6][0]);
+    reg_write_word(CTRL, ENABLE | STOP);
+    ready_forbidden = 1;
+    wait_idle("after the stream");
+    reg_expect(STATUS, IDLE | (out_meta[6][0] ? BIN_OVERFLOW : 0), "STATUS once stopped");
+    reg_expect(SHOTS_OUT, in_total, "SHOTS_OUT once stopped");
+    reg_expect(TERMS, terms_sum, "TERMS once stopped");
+  endtask
+
   task automatic run_overflow();
     open_case("overflow");
     if (out_meta[6] !== 1) fail("the overflow case does not expect bin_overflow");
@@ -998,6 +1014,7 @@ module cliffside_tb;
       "workload": run_workload();
       "idle": run_idle();
       "stalls": run_stalls();
+      "stream": run_stream();
       "overflow": run_overflow();
       "core_reset": begin
         run_core_reset(0);

@@ -66,7 +66,8 @@ An access is a four-phase handshake on ``clk_reg``:
    ``reg_ack`` is high.
 #. The host lowers ``reg_req``, and the block then lowers ``reg_ack``.
 
-An access takes about six ``clk_reg`` cycles from ``reg_req`` to ``reg_ack`` when the core is awake.
+An access takes about four ``clk_reg`` cycles from ``reg_req`` to ``reg_ack`` when the core is awake, and
+a kernel read one more.
 Addresses are word addresses. An address that is not in the map reads zero, and a write to it is
 acknowledged and ignored.
 

@@ -254,7 +254,12 @@ Microarchitecture
                        bypass, dose times ``c``, accumulators tagged by update
    dose_update         reduction across lanes, curve in flops, interpolation, new dose,
                        convergence, bypass table of new doses, write-back requests
+   update_tracker      state of the updates in flight by tag, last grants, dose loop timing
+                       and its assertions
+   dose_bypass         bypass table of new doses by epoch, lookups for the lanes, write-back
    shot_emit           output word assembly in shot order, output skid buffer
+   input_control       input skid hand-off on the ungated clock, enable and stop at the port
+   engine_status       busy for the root gate, idle and stripe state for the registers
    reg_port            clk_reg side handshake, holding registers, crossing into clk
    reg_file            control, status, counters, table and curve access
    clock_control       root clock gate and its enable
@@ -277,8 +282,9 @@ dose reads never collide. The arbiter keeps 32-bit bank slots free for target re
 removal reads and write-back.
 
 The lane's dose input holds a bypass. It takes the newest new dose of the neighbor from the bypass table
-of ``dose_update`` that the visibility rule allows, and otherwise the value read from the memory. The target's old dose,
-read at the start of its update, passes the same bypass. The lane
+of ``dose_update`` that the visibility rule allows, and otherwise the value read from the memory. The target's old dose is
+read from the memory at the start of its update. Its last writer is the target's own previous update, at
+least 249 epochs earlier, which has always been written back by then. The lane
 then forms ``dose x c`` in two stages and adds it to the accumulator of the term's update.
 
 Dose loop

@@ -68,8 +68,13 @@ set_false_path -hold -from [get_ports rst_reg_n]
 
 # scan ports
 # the chains carry nothing in functional mode, where scan_en holds every scan mux on its functional input;
-# their ends get a small budget inside the core period so that every port is timed
-set_input_delay {*}$core -max 200 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 200 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# their ends get a small budget inside the core period so that every port is timed; chain 15 holds the
+# clk_reg flops, so its ends belong to clk_reg
+set_input_delay {*}$core -max 200 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_output_delay {*}$core -max 200 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$register -max 200 [get_ports {scan_in[15]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$register -max 200 [get_ports {scan_out[15]}]
+set_output_delay {*}$register -min 0 [get_ports {scan_out[15]}]

@@ -1,0 +1,34 @@
+Run table
+=========
+
+One row a run and stage: setup at SS (func), hold at SS and FF, on estimated wires up to global routing
+and on extracted wires after detailed routing. Run records: runs/layout_to_gds.rst (interim netlist, R1
+to R5), runs/sizing.rst, runs/throughput.rst, runs/timing.rst and runs/signoff_first.rst.
+
+.. table::
+
+   =====  ===========  ============  ========  ===========  ==========  ========  =====  ========  ===========
+   run    RTL          stage         WNS (ps)  TNS (ns)     hold (ps)   overflow  DRC    cells     area (um2)
+   =====  ===========  ============  ========  ===========  ==========  ========  =====  ========  ===========
+   A      interim      route         -250.9    -301.6       0 / -1.1    0         0      118,952   17,774.6
+   C      interim      route         -251.8    -370.2       0 / 0       0         0      115,154   17,299.5
+   R1     03:07 copy   route         -320.7    -340.3       0 / -11.6   0         0      --        23,731.2
+   R3     03:39 copy   route         -231.6    -310.8       0 / 0       0         0      --        20,623.6
+   R4     03:39 copy   route         -196.0    -174.2       0 / 0       0         0      --        20,419.8
+   R5     04:04 copy   placement     -248.4    -31.5        0 / --      --        --     --        19,371.3
+   R5     04:04 copy   route         -186.7    -12.8        0 / 0       0         0      126,210   20,186.4
+   R6     371bd7d      placement     -49.3     -0.8         0 / --      --        --     118,572   19,441.5
+   R6     371bd7d      clock tree    0.0       0.0          0 / 0       --        --     123,252   20,261.3
+   R6     371bd7d      route         -1358.4   -39.3        0 / 0       0         0      125,833   20,446.9
+   R7     371bd7d      placement     -49.3     -0.8         0 / --      --        --     118,572   19,441.5
+   R7     371bd7d      clock tree    met       0            0 / 0       --        --     123,535   20,315.5
+   R7     371bd7d      global route  met       0            0 / 0       0         --     125,551   20,448.1
+   R7     371bd7d      route         met       0            0 / 0       0         0      125,551   20,448.1
+   =====  ===========  ============  ========  ===========  ==========  ========  =====  ========  ===========
+
+The R1 to R5 rows are on copies of the RTL taken while it was being written, and judge the stages, not the
+design. R6 is the first run on a committed RTL. From its global route on, R6 read constraints that gave the
+scan ports a 2 ns budget in functional mode, longer than the 1 ns period, so its routed setup figures are
+those of the scan ports alone. R7 is the same RTL with the scan ports' functional budget inside the period;
+the flow's own timing (SS with extracted wires; met means no negative slack) is what sign-off then judged
+(runs/signoff_first.rst). Clock insertion at SS after routing is 278 ps for clk and 117 ps for clk_reg.

@@ -24,12 +24,13 @@ Results
    coverage     PASS     3 of 3 items
    lvs          PASS     7 of 7 items
    rtl          PASS     7 of 7 items, 2,048 s
+   grid         PASS     7 of 7 items, 2,582 s
    crossings    FAIL     4 of 6 items: qualified/u_reg_port.hold_addr, reset/rst_n
    ===========  =======  ==============================================================================
 
 Timing had written its functional-mode reports at SS: worst setup slack +45.1 ps, worst hold slack
 -12.7 ps (scan_in[15] to u_reg_port.hold_wdata[15]), next worst hold +23.0 ps. The FF corner, shift mode,
-gatesim, equiv, routing, grid, power, drop, DRC, mutants and the remaining timing checks were still running,
+gatesim, equiv, routing, power, drop, DRC, mutants and the remaining timing checks were still running,
 so this record gives no verdict for them and the run has no closing verdict line here.
 
 .. code-block:: text
@@ -42,6 +43,7 @@ so this record gives no verdict for them and the run has no closing verdict line
                 else ... and 5562 more
    PASS  lvs          7 of 7 items passed, 1246 s
    PASS  rtl          7 of 7 items passed, 2048 s
+   PASS  grid         7 of 7 items passed, 2582 s
 
 The project's own checks on R7: scan shift through all 16 chains passes (26,847 flops), the four-state reset
 simulation passes on the RTL and on the routed netlist, the SLVT share is 9.0%, utilization 58.6% routed,

@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a
-second time by reading the plan against the requirements. Each row gives the failing case, its severity,
+second time by reading the plan against the requirements; the last table holds a fault of the plan that
+the first whole sign-off run found. Each row gives the failing case, its severity,
 the fix now in the specification, and the test or run that covers it. Results of those tests are in the
 README and under runs/.
 
@@ -78,3 +79,19 @@ Second review
          geometry accesses in the cycles the lanes             the bank budget                             specification; workload run
          need, so the throughput goal is missed
    ====  ==========================================  ========  ==========================================  ==============================
+
+Found by sign-off
+-----------------
+
+.. table::
+
+   ====  ==========================================  ========  ==========================================  ==============================
+   id    failing case                                severity  fix                                         covered by
+   ====  ==========================================  ========  ==========================================  ==============================
+   F1    the plan's reset synchronizers asserted     moderate  both flops of each synchronizer take the    sign-off crossings; bench runs
+         asynchronously, but every flop behind them            reset level on clock edges, so assertion    core reset, register-port
+         resets synchronously, so the raw reset                as well as release is synchronous; the      reset and both resets at the
+         reached about 6,000 flops' data inputs                effect at the ports follows by two cycles   minimum lengths
+         through the synchronizers' clears                     of each reset's clock
+   ====  ==========================================  ========  ==========================================  ==============================
+

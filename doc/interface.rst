@@ -128,8 +128,10 @@ Resets
    rst_reg_n    4 ``clk_reg`` cycles         clears the register port's ``clk_reg`` side; ``reg_ack`` low
    ===========  ===========================  ============================================================
 
-Both resets are asserted asynchronously and may be asserted together or alone, at any time, with either
-clock running. Each minimum length is counted with that reset's clock running.
+Both resets are asynchronous inputs: they may be asserted and released together or alone, at any time,
+with either clock running. Each is taken into its clock through a two-flop reset synchronizer, so its
+effect begins two cycles of that clock after assertion and ends two cycles after release. Each minimum
+length is counted with that reset's clock running.
 
 A core reset alone leaves the register port's ``clk_reg`` side running. A request that is outstanding
 while the core is in reset waits, with ``reg_ack`` low, and is served once the core leaves reset, against

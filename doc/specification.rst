@@ -210,8 +210,10 @@ acknowledged at once, a write is discarded, a read returns zero, and the sticky 
 Resets
 ------
 
-Each clock domain has its own active-low reset, asserted asynchronously and released through a reset
-synchronizer. A core reset (``rst_n``) empties the window, clears the bins' row valid bits, the pipeline,
+Each clock domain has its own active-low reset, an asynchronous input that is taken into the domain
+through a two-flop reset synchronizer, for assertion and release alike. Every flop behind it resets
+synchronously, since the kit's scan flops have no asynchronous reset, so an asynchronous assertion would
+reach their data inputs through the synchronizer's clear. A core reset (``rst_n``) empties the window, clears the bins' row valid bits, the pipeline,
 the control register, the tolerance, the curve, the counters and the sticky bits, and restarts entry
 numbering at 0. The window store and the kernel tables are memories and keep their contents, but no
 entry written before the reset is read after it. A register-port reset (``rst_reg_n``) clears only the
@@ -403,7 +405,7 @@ macro gets a buffer of its own beside its clock pin. clk_reg has its own small t
 
 The register port crosses between the clocks through two-flop synchronizers on the request and the
 acknowledge, with the held address, data and read data sampled only under a synchronized level. Both
-resets are asserted asynchronously and released through reset synchronizers. The constraints bound each
+resets enter through two-flop reset synchronizers, which assert and release on clock edges. The constraints bound each
 crossing to one period of the capturing clock and remove its hold check.
 
 Scan

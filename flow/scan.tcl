@@ -18,7 +18,7 @@ proc scan_twin {master} {
 }
 
 # swap the flops
-# the reset synchronizers keep their flops, which have an asynchronous clear that no scan flop has
+# the reset synchronizers keep their plain flops, by name
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
@@ -30,13 +30,13 @@ foreach inst [$block getInsts] {
   if {[string match ICG* $master_name] || [string match SDFH* $master_name]} {
     continue
   }
-  set twin [scan_twin $master_name]
-  if {$twin eq ""} {
-    if {![regexp $::env(RESET_SYNC_PATTERN) [$inst getName]]} {
-      error "scan: [$inst getName] ($master_name) has no scan twin and is no reset synchronizer"
-    }
+  if {[regexp $::env(RESET_SYNC_PATTERN) [$inst getName]]} {
     lappend kept [$inst getName]
     continue
+  }
+  set twin [scan_twin $master_name]
+  if {$twin eq ""} {
+    error "scan: [$inst getName] ($master_name) has no scan twin and is no reset synchronizer"
   }
   set twin_master [$db findMaster $twin]
   if {$twin_master eq "NULL"} {

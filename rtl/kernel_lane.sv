@@ -276,10 +276,17 @@ module kernel_lane
 
   assign sum = accumulator[sum_tag];
 
+  // simulation only: the assertions wait for the first synchronized reset, which a random start state can
+  // leave high for the synchronizer's two cycles
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+  always @(posedge gclk) if (!rst_n) reset_seen <= 1'b1;
+
   // the coefficient register is the ninth stage, where the dose arrives
   front_latency: assert property (@(posedge gclk) FRONT_LATENCY == 9);
 
-  table_port_idle: assert property (@(posedge gclk) disable iff (!rst_n)
+  table_port_idle: assert property (@(posedge gclk) disable iff (!rst_n || !reset_seen)
     !(table_access && stage_valid[2]));
+`endif
 
 endmodule

@@ -8,15 +8,11 @@ module reset_sync (
   logic capture;
   logic released;
 
-  // asserted without a clock, the one asynchronous reset in the design
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      capture <= 1'b0;
-      released <= 1'b0;
-    end else begin
-      capture <= 1'b1;
-      released <= capture;
-    end
+  // a two-flop synchronizer on the reset level: the reset is taken and released on clock edges, so the raw
+  // reset reaches no flop but the first stage, and every flop behind it resets synchronously
+  always_ff @(posedge clk) begin
+    capture <= rst_in_n;
+    released <= capture;
   end
 
   assign rst_out_n = scan_mode ? rst_in_n : released;

@@ -203,14 +203,21 @@ module update_tracker
   // dose loop: from the last term's dose read at the memory to the new dose at the bypass
   localparam int LOOP_START = DOSE_OFFSET + 1;
 
+  // simulation only: the assertions wait for the first synchronized reset, which a random start state can
+  // leave high for the synchronizer's two cycles
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+  always @(posedge gclk) if (!rst_n) reset_seen <= 1'b1;
+
   // verilator lint_off TICKCOUNT
-  dose_loop_closes: assert property (@(posedge gclk) disable iff (!rst_n)
+  dose_loop_closes: assert property (@(posedge gclk) disable iff (!rst_n || !reset_seen)
     $past(stage_valid[LOOP_START], DOSE_LOOP) |->
       (bypass_insert && (result_owner[UPDATE_LATENCY-1] == $past(stage_tag[LOOP_START], DOSE_LOOP))));
 
-  dose_loop_bounded: assert property (@(posedge gclk) disable iff (!rst_n)
+  dose_loop_bounded: assert property (@(posedge gclk) disable iff (!rst_n || !reset_seen)
     bypass_insert |-> ($past(stage_valid[LOOP_START], DOSE_LOOP) && (result_tag == result_owner[UPDATE_LATENCY-1])));
   // verilator lint_on TICKCOUNT
+`endif
 
   assign bypass_insert = result_valid;
   assign bypass_slot = result_slot[UPDATE_LATENCY-1];

@@ -47,15 +47,17 @@ $(SYNTH_DIR)/$(DESIGN_TOP).v: $(SYNTH_DIR)/inputs.sha
 	@mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$(SYNTH_DIR)/synth.log) || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	@python3 flow/outline.py --count --netlist $@ --top $(DESIGN_TOP) --lefs $(CELL_LEFS) $(MACRO_LEFS) --macros $(MACRO_NAMES) \
-	  --utilization $(TARGET_UTILIZATION) --aspect $(ASPECT_RATIO) --margin $(CORE_MARGIN)
+	  --utilization $(TARGET_UTILIZATION) --aspect $(ASPECT_RATIO) --margin $(CORE_MARGIN) \
+	  --reset-sync-pattern '$(RESET_SYNC_PATTERN)'
 
 # outline
 $(FLOW_DIR)/outline.sha: $(SYNTH_DIR)/$(DESIGN_TOP).v flow/outline.py FORCE
-	$(call stamp,TARGET_UTILIZATION ASPECT_RATIO CORE_MARGIN FROZEN_CORE)
+	$(call stamp,TARGET_UTILIZATION ASPECT_RATIO CORE_MARGIN FROZEN_CORE RESET_SYNC_PATTERN)
 
 $(FLOW_DIR)/outline.tcl: $(FLOW_DIR)/outline.sha
 	python3 flow/outline.py --netlist $(SYNTH_DIR)/$(DESIGN_TOP).v --top $(DESIGN_TOP) --lefs $(CELL_LEFS) $(MACRO_LEFS) --macros $(MACRO_NAMES) \
 	  --utilization $(TARGET_UTILIZATION) --aspect $(ASPECT_RATIO) --margin $(CORE_MARGIN) --frozen "$(FROZEN_CORE)" \
+	  --reset-sync-pattern '$(RESET_SYNC_PATTERN)' \
 	  --tcl $@ --json $(FLOW_DIR)/outline.json
 
 # layout stages

@@ -35,16 +35,17 @@ FLOW_DIR := build/flow
 FLOW_SCRIPTS := flow
 TARGET_UTILIZATION := 0.52
 ASPECT_RATIO := 1.5
-# at RTL freeze the core is typed in here as width and height in um, and the outline no longer follows synthesis
-FROZEN_CORE :=
+# frozen at RTL freeze: 18,882.7 um2 of cells with scan flops and 13,342.6 um2 of macros fill 52% of
+# 61,972 um2, at 3:2 snapped up to eight rows and the M3/M5 pitch (runs, "RTL freeze")
+FROZEN_CORE := 302.400 205.200
 CORE_MARGIN := 2.16
 PIN_CHANNEL := 10.0
 CLOCK_GAP := 5.0
 MACRO_HALO := 1.0
 
 # scan
-# flops that keep no scan twin must sit in a reset synchronizer, told by its instance name
-RESET_SYNC_PATTERN := (reset|rst)[a-z_0-9]*[./]
+# the reset synchronizers' flops stay plain flops, told by their instance names
+RESET_SYNC_PATTERN := _reset(_reg)?_sync[./]
 SCAN_CHAINS := 16
 # a synchronizer's first stage, which must not end a chain
 SYNC_FIRST_STAGE_PATTERN := _sync[./]capture

@@ -120,14 +120,15 @@ def main():
 
     # utilization
     frozen = outline["source"] == "frozen"
-    planned = outline["utilization"]
+    # the synthesized cells with their scan twins, since the scan swap follows the floorplan
+    planned = outline["utilization_with_scan"]
     if abs(planned - arguments.utilization) > arguments.tolerance:
-        faults.append(f"the outline gives {100 * planned:.1f}% utilization from {outline['source']}, "
+        faults.append(f"the outline gives {100 * planned:.1f}% utilization with scan flops from {outline['source']}, "
                       f"not {100 * arguments.utilization:.0f}% within {100 * arguments.tolerance:.0f} points")
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     placed_area = sum(sizes[master][0] * sizes[master][1] for master, *_ in components.values() if master in sizes)
     lines.append(f"outline {outline['core_width_um']} x {outline['core_height_um']} um core from {outline['source']}"
-                 f"{' (frozen)' if frozen else ''}, synthesized utilization {100 * planned:.1f}%")
+                 f"{' (frozen)' if frozen else ''}, synthesized utilization with scan flops {100 * planned:.1f}%")
     lines.append(f"placed utilization {100 * placed_area / core_area:.1f}% (cells, taps, buffers and macros over the core)")
 
     # macros

@@ -181,8 +181,11 @@ module activity_tb;
     if (!$value$plusargs("window_start_ps=%d", start_ps)) fail("no +window_start_ps=TIME");
     read_case();
 
-    // power-on
-    repeat (16) @(posedge clk);
+    // power-on, each reset for its minimum length in its own clock
+    fork
+      repeat (16) @(posedge clk);
+      repeat (4) @(posedge clk_reg);
+    join
     @(negedge clk);
     rst_n = 1'b1;
     @(negedge clk_reg);

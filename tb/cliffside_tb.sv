@@ -6,6 +6,7 @@ module cliffside_tb;
   localparam int CURVE_WORDS = 16;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int REG_RESET_CYCLES = 4;
+  localparam int RESET_SYNC_STAGES = 2;
   localparam real REG_PERIOD_NS = 10.0;
   localparam int REG_TIMEOUT_CYCLES = 200;
   localparam int REG_AT_ONCE_CYCLES = 12;
@@ -135,11 +136,15 @@ module cliffside_tb;
   bit reg_started;
   bit core_reset_in_request;
   int last_ack_cycles;
-  logic rst_n_at_clk;
-  logic rst_n_at_clk_reg;
-  logic rst_reg_n_at_clk_reg;
+
+  // levels at the last three edges of a clock, newest in bit 0; the flops behind a reset synchronizer take
+  // the reset at the third edge that samples it, so the monitors, which sample before the edge, see it and
+  // its release at a registered output from the fourth
+  logic [RESET_SYNC_STAGES:0] rst_n_at_clk;
+  logic [RESET_SYNC_STAGES:0] rst_n_at_clk_reg;
+  logic [RESET_SYNC_STAGES:0] rst_reg_n_at_clk_reg;
+  logic [RESET_SYNC_STAGES:0] req_at_clk_reg;
   logic ack_before;
-  logic req_before;
   logic [31:0] rdata_before;
 
   function automatic int unsigned next_random(ref int unsigned state);
@@ -196,6 +201,14 @@ module cliffside_tb;
   initial clk = 0;
   initial clk_reg = 0;
 
+  function automatic bit in_reset(logic [RESET_SYNC_STAGES:0] history);
+    return !history[RESET_SYNC_STAGES];
+  endfunction
+
+  function automatic bit reset_pending(logic level, logic [RESET_SYNC_STAGES:0] history);
+    return history[RESET_SYNC_STAGES] && !(level && &history[RESET_SYNC_STAGES - 1:0]);
+  endfunction
+
   // output monitor and input accounting
   always @(posedge clk) begin
     cycle++;
@@ -204,13 +217,13 @@ module cliffside_tb;
         fail($sformatf("unknown value: shot_in_ready %b, shot_out_valid %b", shot_in_ready, shot_out_valid));
       if (shot_out_valid === 1'b1 && $isunknown(shot_out_data))
         fail($sformatf("unknown bits in offered word %0d: %h", out_index, shot_out_data));
-      if (!rst_n_at_clk && shot_in_ready === 1'b1)
+      if (in_reset(rst_n_at_clk) && shot_in_ready === 1'b1)
         fail("shot_in_ready high during core reset");
-      if (!rst_n_at_clk && shot_out_valid === 1'b1)
+      if (in_reset(rst_n_at_clk) && shot_out_valid === 1'b1)
         fail("shot_out_valid high during core reset");
-      if (ready_forbidden && !(rst_n_at_clk && !rst_n) && shot_in_ready === 1'b1)
+      if (ready_forbidden && !reset_pending(rst_n, rst_n_at_clk) && shot_in_ready === 1'b1)
         fail("shot_in_ready high while the engine may not take a shot");
-      if (out_waiting && rst_n_at_clk && rst_n) begin
+      if (out_waiting && !in_reset(rst_n_at_clk)) begin
         if (shot_out_valid !== 1'b1)
           fail($sformatf("shot_out_valid fell before word %0d was taken", out_index));
         else if (shot_out_data !== out_waiting_data)
@@ -242,7 +255,7 @@ module cliffside_tb;
       in_index++;
       last_move = cycle;
     end
-    rst_n_at_clk = rst_n;
+    rst_n_at_clk = {rst_n_at_clk[RESET_SYNC_STAGES - 1:0], rst_n};
   end
 
   // input and output drivers
@@ -268,23 +281,27 @@ module cliffside_tb;
       end else begin
         if (reg_ack && !reg_write && $isunknown(reg_rdata))
           fail($sformatf("unknown bits in reg_rdata for a read of %04h: %h", reg_addr, reg_rdata));
-        if (reg_ack && !rst_reg_n_at_clk_reg)
+        if (reg_ack && in_reset(rst_reg_n_at_clk_reg))
           fail("reg_ack high during register-port reset");
-        if (reg_ack && !rst_n_at_clk_reg)
+        if (reg_ack && in_reset(rst_n_at_clk_reg))
           fail("reg_ack high during core reset");
-        if (reg_ack && !ack_before && !req_before)
+
+        // the host drops its request as it asserts rst_reg_n, and the port may still answer it until the
+        // reset takes effect
+        if (reg_ack && !ack_before && !req_at_clk_reg[0] &&
+            !(reset_pending(rst_reg_n, rst_reg_n_at_clk_reg) && req_at_clk_reg[RESET_SYNC_STAGES:1] != 0))
           fail("reg_ack rose with no request");
-        if (!reg_ack && ack_before && req_before && rst_reg_n && rst_reg_n_at_clk_reg && !core_reset_in_request)
+        if (!reg_ack && ack_before && req_at_clk_reg[0] && !in_reset(rst_reg_n_at_clk_reg) && !core_reset_in_request)
           fail("reg_ack fell while reg_req was high");
         if (reg_ack && ack_before && reg_rdata !== rdata_before)
           fail($sformatf("reg_rdata changed from %h to %h while reg_ack was high", rdata_before, reg_rdata));
       end
     end
     ack_before = reg_ack;
-    req_before = reg_req;
     rdata_before = reg_rdata;
-    rst_n_at_clk_reg = rst_n;
-    rst_reg_n_at_clk_reg = rst_reg_n;
+    req_at_clk_reg = {req_at_clk_reg[RESET_SYNC_STAGES - 1:0], reg_req};
+    rst_n_at_clk_reg = {rst_n_at_clk_reg[RESET_SYNC_STAGES - 1:0], rst_n};
+    rst_reg_n_at_clk_reg = {rst_reg_n_at_clk_reg[RESET_SYNC_STAGES - 1:0], rst_reg_n};
   end
 
   always @(negedge rst_n) core_reset_in_request = 1;
@@ -637,22 +654,26 @@ module cliffside_tb;
       rst_reg_n = 0;
       reg_req = 0;
     end
-    @(posedge clk);
-    @(negedge clk);
-    $display("core reset after %0d of %0d words", out_index, out_total);
-    load_input("small/b");
-    load_expected("small/b");
-    load_config("small/b");
-    out_ready_percent = 100;
     fork
       begin
-        repeat (CORE_RESET_CYCLES - 1) @(negedge clk);
+        repeat (CORE_RESET_CYCLES) @(negedge clk);
         rst_n = 1;
       end
       if (with_reg_reset) begin
         repeat (REG_RESET_CYCLES) @(posedge clk_reg);
         @(negedge clk_reg);
         rst_reg_n = 1;
+      end
+
+      // words still move until the reset shows at the ports, and belong to the old stream
+      begin
+        repeat (RESET_SYNC_STAGES + 1) @(posedge clk);
+        @(negedge clk);
+        $display("core reset after %0d of %0d words", out_index, out_total);
+        load_input("small/b");
+        load_expected("small/b");
+        load_config("small/b");
+        out_ready_percent = 100;
       end
     join
     reg_access(0, CTRL, 0, 1, value);
@@ -989,11 +1010,11 @@ module cliffside_tb;
     #(clk_period / 8.0);
     rst_n = 0;
     rst_reg_n = 0;
-    rst_n_at_clk = rst_n;
-    rst_n_at_clk_reg = rst_n;
-    rst_reg_n_at_clk_reg = rst_reg_n;
+    rst_n_at_clk = '0;
+    rst_n_at_clk_reg = '0;
+    rst_reg_n_at_clk_reg = '0;
+    req_at_clk_reg = '0;
     ack_before = 0;
-    req_before = 0;
     rdata_before = 0;
 
     fork

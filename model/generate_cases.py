@@ -312,6 +312,38 @@ def small(seed, center):
     return shots
 
 
+def sawtooth_curve():
+    # every segment falls from 2.0 to 1.0, so a step of Tq moves the new dose by base / 256
+    return [table_word(65000, -32768) for segment in range(16)]
+
+
+def line_stripes():
+    # Lines of shots 60 units apart, in bin rows of their own, whose neighbors are the two shots before
+    # them in the line. A short stripe of 200 shots drains while the bypass holds the second updates of its
+    # shots, and a second stripe takes those slots again, one window later, with neighbors.
+    rng = random.Random(11)
+    shots = []
+    time = 0x0500_0000
+
+    def add(x, y):
+        nonlocal time
+        time += 1 if len(shots) % 128 == 127 else 0
+        shots.append(encode_shot(x, y, integer(rng, 40, 255), integer(rng, 40, 255), time, integer(rng, 300, 2000)))
+
+    def line(row, offset):
+        y = 0x2030 + 512 * row + offset
+        return [(0x2230 + 60 * index, y + integer(rng, -4, 4)) for index in range(128)]
+
+    for x, y in (line(0, 0) + line(1, 0))[:200]:
+        add(x, y)
+    shots[-1] = with_eos(shots[-1])
+    for row in range(17):
+        for x, y in line(row % 8, 100 + 256 * (row // 8)):
+            add(x, y)
+    shots[-1] = with_eos(shots[-1])
+    return shots
+
+
 def reload_phase(seed, base):
     rng = random.Random(seed)
     shots = []
@@ -463,12 +495,17 @@ nine shots a bin, and a second burst in the first bin while its first shots leav
 
     engine = Engine()
     first = Phase(engine, plain_config(3), small(5, 0x1000))
-    second = Phase(Engine(), plain_config(5, 50000, 9000, 3000), small(6, 0x5000))
+    # every shot has the same neighbors in its three updates, so with a tolerance of 0 every word leaves
+    # converged, and a dose read wrongly in a second update clears the flag
+    second = Phase(Engine(), config_words(decay_kernel(60000, 12000, 40), sawtooth_curve(), 0), line_stripes())
     cases["small"] = [("", first, """
-Three groups of 40 shots and an end of stripe. Phase b (folder b) has its own tables and 120 other shots,
+Three groups of 40 shots and an end of stripe. Phase b (folder b) has its own tables and other shots,
 and starts from a core reset.
 """), ("b", second, """
-Phase b of the small case: run from a core reset with the tables in this folder.
+Phase b of the small case, run from a core reset with the tables in this folder: a stripe of 200 shots in
+lines 60 units apart, then a stripe of 17 lines that takes the first stripe's slots again one window
+later. Each shot's neighbors are the same in its three updates, and the tolerance is 0, so every word
+leaves converged.
 """)]
 
     engine = Engine()
@@ -521,6 +558,11 @@ def check(cases):
             failures.append(f"contrast has fewer than 100 doses that change at update {stage + 1}")
     if not phase.events.get("removed"):
         failures.append("contrast never removes a slot")
+    phase = cases["small"][1][1]
+    if not all((word >> 97) & 1 for word in phase.outputs):
+        failures.append("small/b has a shot that is not converged")
+    if sum(entry.listed for entry in phase.entries if 2048 <= entry.number < 2048 + 200) < 150:
+        failures.append("small/b lists fewer than 150 shots in the slots of its first stripe")
     if not cases["gaps"][0][1].events.get("purged"):
         failures.append("gaps never purges a row")
     return failures

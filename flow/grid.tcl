@@ -1,12 +1,16 @@
-# strap widths and pitches in um, to be set from the static drop analysis
+# strap widths and pitches in um
+# the block is fed only at its edges, so the M7 and M6 straps carry the whole current to the middle; the
+# deck allows them no wider than 0.64 um, so the drop is set by their pitch (power grid document)
 # M5 pairs stand closer than half the narrowest pin channel, so every channel row meets both nets
 set rail_width 0.018
 set m7_width 0.544
-set m7_pitch 7.68
+set m7_pitch 1.92
 set m7_offset 1.0
 set m6_width 0.544
-set m6_pitch 10.88
-set m6_offset 2.0
+set m6_pitch 3.84
+# M6 straps clear the rows of global-routing cells that straddle the south macros' top edge, where the
+# clock gap opens and M6 is the only east-west layer over the macros
+set m6_offset 1.02
 set m5_width 0.12
 set m5_pitch 7.2
 set m5_offset 3.0

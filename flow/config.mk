@@ -79,8 +79,11 @@ ROUTED_HOLD_MARGIN := 5
 HOLD_CELLS := $(foreach vt,R L SL,HB1xp67_ASAP7_75t_$(vt) HB2xp67_ASAP7_75t_$(vt) HB3xp67_ASAP7_75t_$(vt) HB4xp67_ASAP7_75t_$(vt))
 
 # routing
-# share of each layer's capacity that global routing keeps back for the detailed router
+# share of each layer's capacity that global routing keeps back for the detailed router; M6 and M7 keep
+# none, since they carry no cell pins, their supply straps already take 28% and 57% of the tracks, and
+# signals used a sixth of the rest, while over the macros M6 is the only east-west layer left
 ROUTE_ADJUSTMENT := 0.3
+ROUTE_ADJUSTMENT_UPPER := 0.0
 FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # hand-off

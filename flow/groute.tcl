@@ -4,19 +4,24 @@ source $::env(FLOW_SCRIPTS)/constraints.tcl
 set_propagated_clock [all_clocks]
 
 # global route
-# congestion is accepted here so that its map is kept; the detailed route refuses any overflow
-set_global_routing_layer_adjustment M2-M7 $::env(ROUTE_ADJUSTMENT)
+# the router's own verdict decides overflow: a route that it ends without -allow_congestion has none. Only
+# otherwise is congestion accepted, so that its map is kept; the detailed route refuses any overflow
+set_global_routing_layer_adjustment M2-M5 $::env(ROUTE_ADJUSTMENT)
+set_global_routing_layer_adjustment M6-M7 $::env(ROUTE_ADJUSTMENT_UPPER)
 set congestion_file $::env(REPORT_DIR)/congestion.rpt
 file delete $congestion_file
-global_route -allow_congestion -congestion_report_file $congestion_file
+set router_overflow [catch {global_route -congestion_report_file $congestion_file} message]
+if {$router_overflow} {
+  puts "groute: the router ended with overflow: $message"
+  global_route -allow_congestion -congestion_report_file $congestion_file
+}
 
 # congestion from its map
-# each entry is a gcell edge whose usage passes the capacity left after the adjustment; it overflows only
-# where the usage passes the whole capacity, reserve included, which is read back from the adjusted one to
-# within the track that the adjustment rounds off
-proc congestion {file} {
+# each entry is a gcell edge whose usage passes the capacity left after the adjustment; its excess counts
+# as overflow only where the router ended with overflow
+proc congestion {file router_overflow} {
   set edges 0
-  set overflow 0
+  set excess 0
   if {![file exists $file]} {
     error "groute: the global router wrote no congestion map"
   }
@@ -25,12 +30,14 @@ proc congestion {file} {
   close $stream
   foreach {- capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
     incr edges
-    set whole [expr {int(ceil(($capacity + 1) / (1.0 - $::env(ROUTE_ADJUSTMENT)) - 1e-6)) - 1}]
-    incr overflow [expr {max(0, $usage - $whole)}]
+    incr excess [expr {max(0, $usage - $capacity)}]
   }
-  list $edges $overflow
+  if {$router_overflow} {
+    return [list $edges [expr {max(1, $excess)}]]
+  }
+  list $edges 0
 }
-lassign [congestion $congestion_file] congested overflow
+lassign [congestion $congestion_file $router_overflow] congested overflow
 
 # repair on global routes
 # only a routed design is repaired here; with overflow the routes are not worth timing. An incremental route
@@ -44,8 +51,11 @@ if {$overflow == 0} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   set_dont_use $::env(HOLD_CELLS)
   detailed_placement
-  global_route -end_incremental -congestion_report_file $congestion_file
-  lassign [congestion $congestion_file] congested overflow
+  set router_overflow [catch {global_route -end_incremental -congestion_report_file $congestion_file} message]
+  if {$router_overflow} {
+    puts "groute: the router ended with overflow after repair: $message"
+  }
+  lassign [congestion $congestion_file $router_overflow] congested overflow
   check_placement -verbose
 }
 

@@ -11,6 +11,8 @@ and 14 of them. The first draw on the committed RTL caught 23 and 10.
    ===========================================  ==========  ==========  =======
    eleven runs, RTL f323f7f                     23 of 30    10 of 20    20
    twelve runs with case contrast, RTL of 04:52  23 of 30    13 of 20    19
+   synchronous reset assertion, RTL 3be47cd     24 of 30    13 of 20    --
+   case small/b on slot reuse, RTL 3be47cd      25 of 30    13 of 20    --
    ===========================================  ==========  ==========  =======
 
 The twelfth run streams the case contrast, whose doses swing between updates (146 shots change dose at
@@ -22,21 +24,28 @@ search.
 Survivors
 ---------
 
-By reading the RTL, most of the remaining survivors change nothing that the ports show. None of these
+The last two rows are on the RTL whose reset synchronizers assert on clock edges; the draw of mutants
+follows the RTL, so the survivors are not all those of the earlier rows. With that RTL the reset
+synchronizer's mutant of the earlier draw is gone. The new phase b of case small (a stripe whose slots
+are taken again one window later, every word converged) caught bypass entry 3's hold bit inverted: the
+stuck entry held a first-update dose in every earlier case, and first-update doses only feed other first
+updates, so no port showed it; here it holds a second-update dose, and once its slot is reused the stale
+dose clears a later word's converged flag.
+
+By reading the RTL, the remaining survivors but one change nothing that the ports show. None of these
 judgements is a proof.
 
-- Clock gating only: busy or wake stuck at 1, the root gate's test enable inverted, the gate's hold count
-  short by a cycle. The interface specification makes gating visible only as power.
-- The register-port reset synchronizer's first stage stuck at 1, which releases that reset a clk_reg cycle
-  early.
-- Bit 32 of one lane's accumulator for one tag: lane 2 alone would have to hold 2^32 while the update's
-  sum stays below the saturation of Tq, which the ports cannot steer.
-- An arbiter head's dependency never cleared there (the same ready clears it in the bank queue), a last
-  term held a cycle longer, a bypass entry kept a cycle longer, a write-back chosen twice (the same word
-  written twice), the search delay not reset (flushed by the gated clock during reset), and lane 3's
-  kernel word reloaded every cycle (lane 0's copy answers reads). The workload's cycles per shot were
-  unchanged with each.
+- Clock gating only: busy or wake stuck at 1 (three mutants), the root gate's test enable inverted, the
+  gate's hold count reset value. The interface specification makes gating visible only as power.
+- Bit 32 of lane 2's accumulator for tag 2: one update would need 17 or more near-maximal terms in lane 2
+  alone, crossing 2^32 before its last term, which the ports cannot steer.
+- A write-back candidate chosen twice (the same word written twice, well inside the entry's hold), a last
+  term that waits on a blocked bank, a bypass entry freed a cycle late (timing only), the search delay
+  not reset (its two stages are flushed with zeros during the 16-cycle reset, while the gate is open), and
+  lane 3's table word reloaded every cycle (the word is used only after a table read, and the macro holds
+  its output between reads).
 
-One survivor is not explained: bypass entry 3's hold bit inverted, which by reading leaves a stale entry,
-survived the workload and a longer contrast case. It stays an open weakness of the bench. The mutant check
-stays in signoff/pending.
+Open: an arbiter head's dependency never cleared for one slot. With the clear removed for all 22 head
+slots every stalls run hangs, so the single-slot mutant most likely hangs only when that slot holds a
+dependent term while its producer finishes; no case steers that yet. It stays an open weakness of the
+bench, and the mutant check stays in signoff/pending.

@@ -406,7 +406,27 @@ def contrast():
                 corner_visit()
             add(x, y)
     shots[-1] = with_eos(shots[-1])
-    return config, shots
+    return config, shots + corner_stripes(17, 0x0600_0000)
+
+
+def corner_stripes(seed, time):
+    # Stripes of 44 to 48 shots scattered within 60 units of a corner of an even and an odd bin column.
+    # The rows around the corner fill, and while each update wave drains, the search runs ahead of the
+    # lanes, so that terms on full rows wait behind full bank queues for updates still in flight.
+    rng = random.Random(seed)
+    shots = []
+    for stripe in range(8):
+        center_x = 0x4100 + 0x400 * stripe
+        center_y = 0x4500
+        time += 1000
+        for index in range(integer(rng, 44, 48)):
+            x = center_x + integer(rng, -60, 60)
+            y = center_y + integer(rng, -60, 60)
+            w = integer(rng, 40, 255)
+            h = integer(rng, 40, 255)
+            shots.append(encode_shot(x, y, w, h, time, integer(rng, 300, 4095)))
+        shots[-1] = with_eos(shots[-1])
+    return shots
 
 
 class Phase:
@@ -524,7 +544,10 @@ One run with the write time almost still and a curve that falls steeply, so dose
 shots 60 units apart give updates of few terms, each waiting on the update of the shot before it. A
 second pass beside the first, in reverse line order, loses older neighbors between its updates, and
 reaches the slot reuse with its rows in use. A group on a corner of two bin columns that share rows
-is visited three times, the last one window after the first.
+is visited three times, the last one window after the first. Eight short stripes follow, each a group
+of 44 to 48 shots within 60 units of a corner of an even and an odd bin column, which fills the rows
+around the corner, so that while each update wave drains, terms on full rows wait for updates still in
+flight.
 """)]
 
     config = plain_config(3)
@@ -558,6 +581,9 @@ def check(cases):
             failures.append(f"contrast has fewer than 100 doses that change at update {stage + 1}")
     if not phase.events.get("removed"):
         failures.append("contrast never removes a slot")
+    corner_runs = {entry.run_start for entry in phase.entries if abs(entry.y - 0x4500) <= 60 and not entry.listed}
+    if len(corner_runs) < 8:
+        failures.append("contrast has a corner stripe that leaves its rows with room")
     phase = cases["small"][1][1]
     if not all((word >> 97) & 1 for word in phase.outputs):
         failures.append("small/b has a shot that is not converged")

@@ -13,6 +13,7 @@ and 14 of them. The first draw on the committed RTL caught 23 and 10.
    twelve runs with case contrast, RTL of 04:52  23 of 30    13 of 20    19
    synchronous reset assertion, RTL 3be47cd     24 of 30    13 of 20    --
    case small/b on slot reuse, RTL 3be47cd      25 of 30    13 of 20    --
+   case contrast with corner stripes, 3be47cd   25 of 30    14 of 20    18
    ===========================================  ==========  ==========  =======
 
 The twelfth run streams the case contrast, whose doses swing between updates (146 shots change dose at
@@ -45,7 +46,12 @@ judgements is a proof.
   lane 3's table word reloaded every cycle (the word is used only after a table read, and the macro holds
   its output between reads).
 
-Open: an arbiter head's dependency never cleared for one slot. With the clear removed for all 22 head
-slots every stalls run hangs, so the single-slot mutant most likely hangs only when that slot holds a
-dependent term while its producer finishes; no case steers that yet. It stays an open weakness of the
-bench, and the mutant check stays in signoff/pending.
+The eight stripes at the end of case contrast catch an arbiter head's dependency never cleared for the
+last head slot of a full row (mutant 94 of the draw): each stripe fills every row around a corner between
+an even and an odd bin column, so that in the drain after each update wave a dependent term waits in that
+slot behind a full bank queue when its producer turns ready, and the engine hangs. The earlier cases
+triggered it too, but a later update freed the tag each time. The kill rests on cycle timing and is to be
+checked again after any change to the arbiter or the search.
+
+The control bar (14 of 20) is met; the bar over all modules (26 of 30) is one short, and the survivors
+above are judged out of the ports' reach. The mutant check stays in signoff/pending.

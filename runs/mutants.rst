@@ -25,7 +25,7 @@ search.
 Survivors
 ---------
 
-The last two rows are on the RTL whose reset synchronizers assert on clock edges; the draw of mutants
+The last three rows are on the RTL whose reset synchronizers assert on clock edges; the draw of mutants
 follows the RTL, so the survivors are not all those of the earlier rows. With that RTL the reset
 synchronizer's mutant of the earlier draw is gone. The new phase b of case small (a stripe whose slots
 are taken again one window later, every word converged) caught bypass entry 3's hold bit inverted: the
@@ -33,8 +33,8 @@ stuck entry held a first-update dose in every earlier case, and first-update dos
 updates, so no port showed it; here it holds a second-update dose, and once its slot is reused the stale
 dose clears a later word's converged flag.
 
-By reading the RTL, the remaining survivors but one change nothing that the ports show. None of these
-judgements is a proof.
+By reading the RTL, the remaining survivors change nothing that the ports show. None of these judgements
+is a proof; the last four in the list below were judged by reading alone, with no probe.
 
 - Clock gating only: busy or wake stuck at 1 (three mutants), the root gate's test enable inverted, the
   gate's hold count reset value. The interface specification makes gating visible only as power.

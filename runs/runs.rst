@@ -3,7 +3,8 @@ Run table
 
 One row a run and stage: setup at SS (func), hold at SS and FF, on estimated wires up to global routing
 and on extracted wires after detailed routing. Run records: runs/layout_to_gds.rst (interim netlist, R1
-to R5), runs/sizing.rst, runs/throughput.rst, runs/timing.rst and runs/signoff_first.rst.
+to R5), runs/sizing.rst, runs/throughput.rst, runs/timing.rst, runs/signoff_first.rst, runs/rtl_freeze.rst
+and runs/signoff_r9.rst.
 
 .. table::
 
@@ -24,6 +25,14 @@ to R5), runs/sizing.rst, runs/throughput.rst, runs/timing.rst and runs/signoff_f
    R7     371bd7d      clock tree    met       0            0 / 0       --        --     123,535   20,315.5
    R7     371bd7d      global route  met       0            0 / 0       0         --     125,551   20,448.1
    R7     371bd7d      route         met       0            0 / 0       0         0      125,551   20,448.1
+   R8     3be47cd      placement     met       0            0 / --      --        --     119,542   19,464.4
+   R8     3be47cd      clock tree    met       0            0 / 0       --        --     123,670   20,210.2
+   R8     3be47cd      global route  met       0            0 / 0       0         --     125,939   20,348.7
+   R8     3be47cd      route         met       0            0 / 0       0         0      125,939   20,348.7
+   R9     3be47cd      placement     -4.3      -0.06        0 / --      --        --     119,542   19,464.4
+   R9     3be47cd      clock tree    met       0            0 / 0       --        --     122,456   20,073.4
+   R9     3be47cd      global route  met       0            0 / 0       0         --     124,609   20,197.1
+   R9     3be47cd      route         met       0            0 / 0       0         0      124,609   20,197.1
    =====  ===========  ============  ========  ===========  ==========  ========  =====  ========  ===========
 
 The R1 to R5 rows are on copies of the RTL taken while it was being written, and judge the stages, not the
@@ -32,3 +41,9 @@ scan ports a 2 ns budget in functional mode, longer than the 1 ns period, so its
 those of the scan ports alone. R7 is the same RTL with the scan ports' functional budget inside the period;
 the flow's own timing (SS with extracted wires; met means no negative slack) is what sign-off then judged
 (runs/signoff_first.rst). Clock insertion at SS after routing is 278 ps for clk and 117 ps for clk_reg.
+
+R8 and R9 are the frozen RTL on the frozen outline (runs/rtl_freeze.rst). R8 kept the first grid, whose
+drop failed sign-off; R9 has M7 and M6 straps at a quarter and about a third of the first pitch
+(doc/power_grid.rst), and its global route counts overflow by the router's own verdict. Its two edges over
+the adjusted capacity lie at the north-east corner of the south row's macro west of the clock gap. After
+routing R9 has 269 ps of clk insertion at SS and 112 ps for clk_reg.

@@ -130,8 +130,10 @@ Resets
 
 Both resets are asynchronous inputs: they may be asserted and released together or alone, at any time,
 with either clock running. Each is taken into its clock through a two-flop reset synchronizer, so its
-effect begins two cycles of that clock after assertion and ends two cycles after release. Each minimum
-length is counted with that reset's clock running.
+effect begins two cycles of that clock after assertion and ends two cycles after release. The core reset
+also reaches the register port's ``clk_reg`` side through a two-flop reset synchronizer of its own, so it
+holds ``reg_ack`` low from two ``clk_reg`` cycles after ``rst_n`` falls until two after it rises. Each
+minimum length is counted with that reset's clock running.
 
 A core reset alone leaves the register port's ``clk_reg`` side running. A request that is outstanding
 while the core is in reset waits, with ``reg_ack`` low, and is served once the core leaves reset, against

@@ -7,37 +7,41 @@ straps run east to west and M7 straps north to south, and both are joined to M5 
 every crossing. Nothing is drawn above M7. The grid script (flow/grid.tcl) holds every width and pitch
 below at its top.
 
-.. table:: Straps
+.. table:: Straps (from run R9 on)
 
    =====  ===========  ==========  ============================  =========================================
    layer  direction    width (um)  pitch of one net (um)         reach
    =====  ===========  ==========  ============================  =========================================
-   M7     north-south  0.544       7.68, VSS 3.84 after VDD      whole die height, ends on north and south
-   M6     east-west    0.544       10.88, VSS 5.44 after VDD     whole die width, ends on east and west
+   M7     north-south  0.544       1.92, VSS 0.96 after VDD      whole die height, ends on north and south
+   M6     east-west    0.544       3.84, VSS 1.92 after VDD      whole die width, ends on east and west
    M5     north-south  0.120       7.2                           core, joining rails to M6
    M5     north-south  0.120       2.4                           over each macro, joining its M4 bars
    M1/M2  east-west    0.018       every row                     rails and follow-pins
    =====  ===========  ==========  ============================  =========================================
 
-M6 and M7 cuts stand 78 nm apart, since the deck's via spacing rejects the denser arrays that the grid
-generator would draw.
+The M7 straps take 57% of M7's tracks and the M6 straps 28% of M6's; signals used 7% and 14% of those
+layers' capacity in run R8. The deck allows M6 and M7 no wider than 0.64 um, so the straps are sized by
+pitch, not width. M6 and M7 cuts stand 78 nm apart, since the deck's via spacing rejects the denser arrays
+that the grid generator would draw. The M6 straps are offset so that none lies on the global-routing rows
+that straddle the south macros' top edge, where the clock gap opens and M6 is the only east-west layer
+over the macros.
 
 Supply pins
 -----------
 
 The chip has nothing above M7 either, so it cannot reach the block from above. The block's supply pins
 are the strap ends on its edges, each 1 um long: M7 ends on the north and south edges and M6 ends on the
-east and west edges. With the outline of the last routed run the pins are:
+east and west edges. With the frozen outline the pins are:
 
-.. table:: Supply pins of run R7 (die 296.784 x 203.040 um, positions of pin centres in um)
+.. table:: Supply pins of run R9 (die 306.720 x 209.520 um, positions of pin centres in um)
 
    ====  =====  ===============  ==========================================  ====
    net   layer  edges            positions                                   pins
    ====  =====  ===============  ==========================================  ====
-   VDD   M7     north and south  x = 3.16 to 287.32, every 7.68              76
-   VDD   M6     west and east    y = 4.16 to 200.00, every 10.88             38
-   VSS   M7     north and south  x = 7.00 to 291.16, every 7.68              76
-   VSS   M6     west and east    y = 9.60 to 194.56, every 10.88             36
+   VDD   M7     north and south  x = 3.16 to 302.68, every 1.92              314
+   VDD   M6     west and east    y = 3.18 to 206.70, every 3.84              108
+   VSS   M7     north and south  x = 4.12 to 303.64, every 1.92              314
+   VSS   M6     west and east    y = 5.10 to 204.78, every 3.84              106
    ====  =====  ===============  ==========================================  ====
 
 Sign-off is fed at exactly these points (signoff/power_sources.toml, written from the routed DEF by
@@ -46,8 +50,25 @@ scripts/power_sources.py), so the static drop is computed as the chip will feed 
 Static drop
 -----------
 
-The limit is 2.5% of the supply on each rail, with each 256x32 macro counted at 2 mW, each 256x64 at 3 mW
-and each 256x128 at 5 mW. The first whole sign-off run (run R7) had not finished its drop check when this
-document was written, so no drop is given here yet, and the straps above are the grid's first widths, not
-yet set from the analysis. In the workload the standard cells draw 67.8 mW and the macros 67.8 mW at the
-typical corner (the project's own power check on R7).
+The limit is 2.5% of the 0.7 V supply on each rail, with each 256x32 macro counted at 2 mW, each 256x64 at
+3 mW and each 256x128 at 5 mW; sign-off puts the block's power in the workload at 196 mW (runs R8 and R9).
+
+.. table:: Worst static drop in sign-off
+
+   ====  ==========================================  ==================  ==================
+   run   grid                                        VDD                 VSS
+   ====  ==========================================  ==================  ==================
+   R8    M7 every 7.68 um, M6 every 10.88 um a net   7.87% (55.1 mV)     7.81% (54.7 mV)
+   R9    M7 every 1.92 um, M6 every 3.84 um a net    2.46% (17.2 mV)     not reported
+   ====  ==========================================  ==================  ==================
+
+In R8 the worst points lay near the middle of the die (162, 117 um for VDD), as they must where current
+enters only at the edges: the M7 straps carry it 105 um from the north and south edges and the M6 straps
+153 um from the east and west. A resistive model of the two strap layers as sheets (M7 0.401 and M6 0.38
+ohm a square, spread over their pitch) with the die's current spread evenly gave twice R8's measured drop,
+since the macros that draw much of the current sit near the edges; scaled by R8's measurement it put the
+denser grid at about 2.1%. R9 measured 2.46% on VDD, within the limit by 0.04 points: the margin is thin,
+and any rise in the workload's power, or a macro drawing more than its stated figure, would break it. The
+VSS analysis of the same run had not ended when this was written; R8's VSS drop was 0.06 points below its
+VDD drop on the same grid. The next step, if the margin is wanted, is to widen the M5 core straps, which
+the deck allows up to 0.48 um, or to move the M6 straps closer still.

@@ -11,28 +11,29 @@ to M7, at 1.0 GHz, with six kernel lanes and 24 SRAM macros.
 ![Routed layout](doc/images/layout.png)
 
 **The block is not signed off.** The table gives the targets of the requirements against the measured
-results. Each figure names the run that made it (runs/).
+results. Each figure names the run that made it (runs/). R9 is the frozen RTL on the frozen outline.
 
 | target (requirements) | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, no negative slack | setup met at SS in functional mode, worst +45 ps in sign-off timing; shift mode and FF not finished when this was written | R7, sign-off |
-| hold at SS and FF | no negative slack | -12.7 ps at SS in functional mode on scan_in[15], a port that carries nothing there (runs/signoff_first.rst); the FF corner had not finished when this was written | R7, sign-off |
-| placed design (trial netlist) | worst slack no worse than -50 ps | -49.3 ps at SS after placement and repair | R7 placement |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, no negative slack | met in the flow's timing; +30.3 ps worst setup in the sign-off run's SS reports (its slack check had not given a verdict; on R8 it passed at +32.2 ps) | R9, sign-off |
+| hold at SS and FF, both modes | no negative slack | met in the flow's timing; +8.9 ps worst hold (FF, func) in the sign-off run's reports, shift at FF not yet written (on R8 the slack check passed at +8.4 ps) | R9, sign-off |
+| placed design | worst slack no worse than -50 ps | -4.3 ps at SS after global placement; met after repair | R9 placement |
+| static IR drop, each rail | at most 2.5% | VDD 2.46% (17.2 mV); VSS not reported when this was written; R8's first grid had 7.87% (doc/power_grid.rst) | R9, sign-off |
 | throughput figure: cycles per shot x lanes / (3 x terms per update) | at most 1.0 | 1.014 (13.20 cycles a shot, 26.03 terms an update, 6 lanes) | bench workload |
 | terms per update in the workload | at least 24 | 26.03 | bench workload |
 | dose loop, last term's dose read to new dose visible | at most 12 cycles | 12 cycles on every update (RTL assertion) | bench, built with assertions |
-| logic cells at synthesis | about 50,000 planned, 100,000 ceiling | 109,832 (125,551 cells routed) | synthesis of 371bd7d |
-| SLVT share of standard-cell instances | at most 35% | 9.0% | R7, own check |
-| idle standard-cell power against full load | at most 15% | 1.1% (0.75 mW idle against 67.8 mW in the workload, standard cells at TT) | R7 routed netlist with extracted wires, own check |
-| static IR drop, each rail | at most 2.5% | not judged yet: the power and drop checks of the sign-off run had not finished when this was written | R7, sign-off |
-| outline | about 3:2, 52% at RTL freeze | die 296.8 x 203.0 um (1.46:1), 51.9% from synthesis, 58.6% routed | R7 |
-| pin edges | shot in west, shot out east, register port south | as required | R7, floorplan check |
-| layers | signals M2 to M7, nothing above M7 | nothing above M7 in the platform, the routed DEF or the GDS | R7, stack check |
-| router DRC, antennas | none | 0 router violations, 0 antenna violations | R7 |
-| scan | every chain shifts | 16 chains, 26,847 flops, all shift | R7, own check |
-| reset | no control output unknown after reset | none, on the RTL and the routed netlist | own four-state check |
-| mutants | 26 of 30 and 14 of 20 | 23 of 30 and 13 of 20 | sign-off mutants |
-| coverage | 90% lines and branches | passed | sign-off coverage |
+| logic cells at synthesis | about 50,000 planned, 100,000 ceiling in the limits | 111,056 (124,609 cells routed); the size check passes | synthesis of 3be47cd, R9 |
+| SLVT share of standard-cell instances | at most 35% | 8.4% | R9, own check |
+| idle standard-cell power against full load | at most 15% | 1.09% (0.714 mW idle against 65.64 mW in the workload, standard cells at TT) | R9 routed netlist with extracted wires, own check |
+| outline | about 3:2, 52% at RTL freeze | die 306.720 x 209.520 um (64,264 um2, 1.46:1), core 302.400 x 205.200 um; 51.9% with scan flops from synthesis, 54.5% routed | RTL freeze, R9 |
+| clock tree, func at SS | (reported) | clk 207.6 to 315.5 ps insertion, 107.9 ps skew; clk_reg 100.6 to 127.0 ps, 26.4 ps | R9, own check |
+| pin edges | shot in west, shot out east, register port south | as required | R9, floorplan check |
+| layers | signals M2 to M7, nothing above M7 | nothing above M7 in the platform, the routed DEF or the GDS | R9, stack check |
+| router DRC, antennas | none | 0 router violations, 0 antenna violations | R9 |
+| scan | every chain shifts | 16 chains, 26,847 flops, all shift | R9, own check |
+| reset | no control output unknown after reset | none, on the RTL and the routed netlist | R9, own four-state check |
+| mutants | 26 of 30 and 14 of 20 | 25 of 30 and 14 of 20 | sign-off mutants on 565479f |
+| coverage | 90% lines and branches | passed | R9, sign-off coverage |
 
 ## Documents
 
@@ -83,27 +84,31 @@ for pictures, KLayout for the GDS, Verilator for the bench, and the ASAP7 kit un
 
 ## Status
 
-The figures above come from the RTL of commit 371bd7d (the engine's timing) with the bench of the
-commit after it, laid out as run R7 (runs/runs.rst). The block reaches GDS at full size with 24 macros,
-routes clean on M2 to M7, and meets setup and hold in the flow's own timing. One whole sign-off run was
-made on R7 (runs/signoff_first.rst). Its verdict is not SIGNOFF PASS, so the block is not signed off.
+RTL freeze is declared (runs/rtl_freeze.rst): the RTL of commit 3be47cd, whose reset synchronizers assert
+on clock edges, is the last RTL change; its synthesis gives 111,056 logic cells, 16,925.5 um2 of standard
+cells (18,882.7 um2 with the scan flops) and 13,342.6 um2 of macros, and the outline that 52% gives at
+3:2 (core 302.400 x 205.200 um, die 306.720 x 209.520 um) is fixed in flow/config.mk.
+
+The block reaches GDS at full size on the frozen outline (run R9), routes clean on M2 to M7, meets setup
+and hold in the flow's timing at SS and FF, and runs the project's own checks clean. One whole sign-off
+run was started on R9 (runs/signoff_r9.rst): lock, size, design, structure, equiv, bench, coverage,
+crossings, grid, placement, lvs, rtl, power and macros passed, and the drop analysis gave 2.46% on VDD,
+before the session's time ended with mutants, gatesim, routing, the drop on VSS, DRC and the timing
+checks still running. That run therefore has no verdict, and the block is not signed off. The first whole
+run, on R7, is in runs/signoff_first.rst.
 
 Open items stand in signoff/pending, each with its figure:
 
 - the throughput goal (1.014 against 1.0), which the chain of dependent updates and banks that run short
   of terms keep above 1.0 (runs/throughput.rst);
-- the mutant bars, where most survivors change only the clock gating or an equal-rank order
-  (runs/mutants.rst);
-- the logic cell count, about twice the plan's 50,000 (runs/sizing.rst);
-- two crossing findings and one hold miss of the first whole sign-off run (runs/signoff_first.rst): the
-  clk_reg chain's scan output was timed on clk (constraints corrected, not rerun), the reset synchronizers
-  assert asynchronously into synchronously reset flops (the fix is synchronous assertion), and the hold miss
-  on scan_in[15].
+- the mutant bar over all modules (25 of 30 against 26), where the survivors change only the clock gating
+  or timing, or need a lane sum that the ports cannot steer (runs/mutants.rst);
+- the logic cell count, about twice the plan's 50,000 (runs/sizing.rst).
 
-RTL freeze is not declared yet. The outline still follows each synthesis at 52% utilization.
+Not settled by a finished sign-off run: the VSS drop and DRC of R9, its slack, clock and electrical
+checks (all passed on R8, which differs by the grid), gatesim and the goals.
 
 The project's own checks (scripts/checks.mk) measure what the sign-off command does not: the scan shift
 through every chain, a four-state reset simulation in the simulator, the SLVT share, utilization, clock
 skew and insertion delay with the clock-pin slew, and idle power against full load. `make checks` runs
-them on the routed block.
-
+them on the routed block, and `make signoff` runs them after the sign-off command.

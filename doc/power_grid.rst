@@ -59,7 +59,7 @@ The limit is 2.5% of the 0.7 V supply on each rail, with each 256x32 macro count
    run   grid                                        VDD                 VSS
    ====  ==========================================  ==================  ==================
    R8    M7 every 7.68 um, M6 every 10.88 um a net   7.87% (55.1 mV)     7.81% (54.7 mV)
-   R9    M7 every 1.92 um, M6 every 3.84 um a net    2.46% (17.2 mV)     not reported
+   R9    M7 every 1.92 um, M6 every 3.84 um a net    2.46% (17.2 mV)     2.65% (18.5 mV)
    ====  ==========================================  ==================  ==================
 
 In R8 the worst points lay near the middle of the die (162, 117 um for VDD), as they must where current
@@ -67,8 +67,9 @@ enters only at the edges: the M7 straps carry it 105 um from the north and south
 153 um from the east and west. A resistive model of the two strap layers as sheets (M7 0.401 and M6 0.38
 ohm a square, spread over their pitch) with the die's current spread evenly gave twice R8's measured drop,
 since the macros that draw much of the current sit near the edges; scaled by R8's measurement it put the
-denser grid at about 2.1%. R9 measured 2.46% on VDD, within the limit by 0.04 points: the margin is thin,
-and any rise in the workload's power, or a macro drawing more than its stated figure, would break it. The
-VSS analysis of the same run had not ended when this was written; R8's VSS drop was 0.06 points below its
-VDD drop on the same grid. The next step, if the margin is wanted, is to widen the M5 core straps, which
-the deck allows up to 0.48 um, or to move the M6 straps closer still.
+denser grid at about 2.1%. R9 measured 2.46% on VDD, within the limit by 0.04 points, and
+2.65% on VSS (at 149.5, 88.0 um, beside the clock root), over it by 0.15 points. The VSS straps sit half a
+pitch from the VDD straps, and the cells' VSS rails carry the clock tree's large buffers near the die's
+middle. The grid is therefore not yet closed: the next step is to widen the M5 core straps, which the deck
+allows up to 0.48 um and which join the rails to M6 at 7.2 um, or to bring the M6 straps closer still,
+with both rails given margin.

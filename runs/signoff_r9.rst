@@ -5,7 +5,7 @@ Run R9 is the frozen RTL (3be47cd) on the frozen outline with the denser power g
 doc/power_grid.rst). One whole sign-off run (`signoff run signoff/cliffside.toml -j 3`) was started on
 R9's routed database, netlist and GDS, from a checkout of commit e25453a, whose bench is that of the reset
 change and case small/b. The session's time ran out before it ended: the checks below had reported, and
-the rest were still running, so the run has no closing verdict line. The own checks (`make checks`) ran to
+the rest were still running, so the run has no closing verdict line. The drop on VSS fails. The own checks (`make checks`) ran to
 the end on the same layout.
 
 .. table:: Checks that reported (sign-off run on R9)
@@ -30,16 +30,18 @@ the end on the same layout.
    rtl          PASS     7 of 7 items passed
    power        PASS     4 of 4 items passed
    macros       PASS     15 of 15 items passed
+   corners      PASS     11 of 11 items passed
+   ir           FAIL     1 of 2 items passed: drop/VSS 2.6477% (at most 2.5), 18.5 mV at clkbuf_2_0_0_clk
+                         (149.472, 88.02); VDD 2.46%
    ===========  =======  ==========================================================================
 
-Not reported when the session ended: mutants, gatesim, routing, ir, drc, corners, parasitics, slack, clocks,
-electrical, sdc, constrained, exceptions, levels, goals, faults, record. Of these, the drop analysis had
-written its VDD result, 2.46% (17.2 mV) against 2.5%, and was working on VSS. The timing reports that the
-run had written (read from its timing folder, not a verdict of the slack check) give a worst setup slack of
-+30.3 ps at SS in functional mode and worst hold slacks of +29.0 ps at SS and +8.9 ps at FF in functional
-mode and +29.0 ps at SS in shift mode; shift mode at FF had not been written. The mutant check of this run
-used the bench of e25453a; on the later bench with the corner stripes a separate mutant run caught 25 of 30
-and 14 of 20 (runs/mutants.rst). DRC was still running.
+Not reported when the session ended: mutants, gatesim, routing, drc, parasitics, slack, clocks, electrical,
+sdc, constrained, exceptions, levels, goals, faults, record. The timing reports that the run had written
+(read from its timing folder, not a verdict of the slack check) give a worst setup slack of +30.3 ps at SS
+in functional mode and worst hold slacks of +29.0 ps at SS and +8.9 ps at FF in functional mode and +29.0 ps
+at SS in shift mode; shift mode at FF had not been written. The mutant check of this run used the bench of
+e25453a; on the later bench with the corner stripes a separate mutant run caught 25 of 30 and 14 of 20
+(runs/mutants.rst). DRC was still running.
 
 A run of the layout checks alone on R8 (the same RTL and outline with the first grid) had passed crossings,
 slack, clocks, electrical, sdc, constrained, exceptions and power, with +32.2 ps of worst setup slack and

@@ -18,7 +18,7 @@ results. Each figure names the run that made it (runs/). R9 is the frozen RTL on
 | core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, no negative slack | met in the flow's timing; +30.3 ps worst setup in the sign-off run's SS reports (its slack check had not given a verdict; on R8 it passed at +32.2 ps) | R9, sign-off |
 | hold at SS and FF, both modes | no negative slack | met in the flow's timing; +8.9 ps worst hold (FF, func) in the sign-off run's reports, shift at FF not yet written (on R8 the slack check passed at +8.4 ps) | R9, sign-off |
 | placed design | worst slack no worse than -50 ps | -4.3 ps at SS after global placement; met after repair | R9 placement |
-| static IR drop, each rail | at most 2.5% | VDD 2.46% (17.2 mV); VSS not reported when this was written; R8's first grid had 7.87% (doc/power_grid.rst) | R9, sign-off |
+| static IR drop, each rail | at most 2.5% | VDD 2.46% (17.2 mV) passes; VSS 2.65% (18.5 mV) fails; R8's first grid had 7.87% (doc/power_grid.rst) | R9, sign-off |
 | throughput figure: cycles per shot x lanes / (3 x terms per update) | at most 1.0 | 1.014 (13.20 cycles a shot, 26.03 terms an update, 6 lanes) | bench workload |
 | terms per update in the workload | at least 24 | 26.03 | bench workload |
 | dose loop, last term's dose read to new dose visible | at most 12 cycles | 12 cycles on every update (RTL assertion) | bench, built with assertions |
@@ -92,9 +92,9 @@ cells (18,882.7 um2 with the scan flops) and 13,342.6 um2 of macros, and the out
 The block reaches GDS at full size on the frozen outline (run R9), routes clean on M2 to M7, meets setup
 and hold in the flow's timing at SS and FF, and runs the project's own checks clean. One whole sign-off
 run was started on R9 (runs/signoff_r9.rst): lock, size, design, structure, equiv, bench, coverage,
-crossings, grid, placement, lvs, rtl, power and macros passed, and the drop analysis gave 2.46% on VDD,
-before the session's time ended with mutants, gatesim, routing, the drop on VSS, DRC and the timing
-checks still running. That run therefore has no verdict, and the block is not signed off. The first whole
+crossings, grid, placement, lvs, rtl, power, macros and corners passed, and the drop failed on VSS (2.65%
+against 2.5%; VDD 2.46%), before the session's time ended with mutants, gatesim, routing, DRC and the
+timing checks still running. That run therefore has no verdict, and the block is not signed off. The first whole
 run, on R7, is in runs/signoff_first.rst.
 
 Open items stand in signoff/pending, each with its figure:
@@ -103,9 +103,11 @@ Open items stand in signoff/pending, each with its figure:
   of terms keep above 1.0 (runs/throughput.rst);
 - the mutant bar over all modules (25 of 30 against 26), where the survivors change only the clock gating
   or timing, or need a lane sum that the ports cannot steer (runs/mutants.rst);
-- the logic cell count, about twice the plan's 50,000 (runs/sizing.rst).
+- the logic cell count, about twice the plan's 50,000 (runs/sizing.rst);
+- the static drop on VSS of R9, 2.65% against 2.5%, which the next grid change (wider M5 core straps or
+  closer M6 straps) is to close (doc/power_grid.rst).
 
-Not settled by a finished sign-off run: the VSS drop and DRC of R9, its slack, clock and electrical
+Not settled by a finished sign-off run: DRC of R9, its slack, clock and electrical
 checks (all passed on R8, which differs by the grid), gatesim and the goals.
 
 The project's own checks (scripts/checks.mk) measure what the sign-off command does not: the scan shift

@@ -1,19 +1,27 @@
 # strap widths and pitches in um
 # the block is fed only at its edges, so the M7 and M6 straps carry the whole current to the middle; the
-# deck allows them no wider than 0.64 um, so the drop is set by their pitch (power grid document)
-# M5 pairs stand closer than half the narrowest pin channel, so every channel row meets both nets
+# technology's width table allows them no wider than 0.544 um, so the drop is set by their pitch (power
+# grid document)
+# the M5 core straps run north to south beside the M7 straps and, between the macro rows, carry about a
+# third of the current that flows north and south; they are 0.408 um wide, the widest step of the width
+# table within the deck's limit of 0.48 um, and their via stacks to the rails are kept
+# two cuts wide so that they block few M3 tracks. M5 pairs stand closer than half the narrowest pin
+# channel, so every channel row meets both nets
 set rail_width 0.018
 set m7_width 0.544
 set m7_pitch 1.92
 set m7_offset 1.0
 set m6_width 0.544
-set m6_pitch 3.84
-# M6 straps clear the rows of global-routing cells that straddle the south macros' top edge, where the
-# clock gap opens and M6 is the only east-west layer over the macros
-set m6_offset 1.02
-set m5_width 0.12
-set m5_pitch 7.2
-set m5_offset 3.0
+set m6_pitch 2.56
+# M6 straps clear the row of global-routing cells that straddles the south macros' top edge (43.89 to
+# 44.46 um), where the clock gap opens and M6 is the only east-west layer over the macros, and end just
+# below the north macros' bottom edge (165.36 um), so that none overlaps it by a sliver too thin for a cut
+set m6_offset 0.35
+set m5_width 0.408
+set m5_pitch 2.4
+set m5_offset 0.6
+# cut columns of the stacks from the rails to the M5 straps
+set m5_stack_columns 2
 set macro_m5_width 0.12
 set macro_m5_pitch 2.4
 set macro_m5_offset 0.6
@@ -40,7 +48,7 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $m
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset $m6_offset -extend_to_boundary
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M2 M5} -max_columns $m5_stack_columns
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 

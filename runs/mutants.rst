@@ -53,5 +53,13 @@ slot behind a full bank queue when its producer turns ready, and the engine hang
 triggered it too, but a later update freed the tag each time. The kill rests on cycle timing and is to be
 checked again after any change to the arbiter or the search.
 
+A monitor of the root gate's output clock in the bench, checking the interface specification's
+"Clock gating" section (the gate runs within five edges of a known term and stops five edges after the
+last), caught mutants 11, 19, 20 and 98 (wake and busy stuck at 1, the test enable inverted, the hold-off
+shortened) in a mutant run with it in the tree: 28 of 30 and 15 of 20. It is not kept. The bench may not
+reach inside the design (the design check fails it), and the netlists that gate-level simulation builds
+do not keep the gate's instance name, so those builds stop. Gating stays visible only as power, and
+those four mutants stay survivors.
+
 The control bar (14 of 20) is met; the bar over all modules (26 of 30) is one short, and the survivors
 above are judged out of the ports' reach. The mutant check stays in signoff/pending.

@@ -95,3 +95,25 @@ Found by sign-off
          through the synchronizers' clears                     of each reset's clock
    ====  ==========================================  ========  ==========================================  ==============================
 
+Found by the project's own checks
+---------------------------------
+
+.. table::
+
+   ====  ==========================================  ========  ==========================================  ==============================
+   id    failing case                                severity  fix                                         covered by
+   ====  ==========================================  ========  ==========================================  ==============================
+   C1    with both resets asserted from an unknown   moderate  open: the core side is to hold its request  four-state reset simulation
+         state and released at their minimum                   synchronizer clear until the clk_reg side   of the netlist (fails, listed
+         lengths, the core leaves reset about ten              reports, through a synchronizer of its      in the pending list)
+         core cycles before the register port's                own, that its reset has been taken
+         clk_reg side has taken its reset (F1), and
+         samples that side's unreset request; a
+         random start may serve a phantom access
+   ====  ==========================================  ========  ==========================================  ==============================
+
+The RTL's four-state simulation passes C1, since its statements take an unknown condition as false; the
+synthesized and routed netlists show every control output unknown from the core's release on. In a trial
+with the core reset held for 48 core cycles, until the clk_reg side had taken its own, the synthesized
+netlist passed.
+

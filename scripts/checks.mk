@@ -1,6 +1,6 @@
 include tools/checks.mk
 
-.PHONY: checks check-reset-sim check-scan-shift check-slvt check-utilization check-clock-tree check-idle-power
+.PHONY: checks check-reset-sim check-reset-sim-netlist check-scan-shift check-slvt check-utilization check-clock-tree check-idle-power
 
 CHECK_DIR := build/checks
 CHECK_THREADS ?= 2
@@ -10,7 +10,7 @@ CHECK_CELL_MODELS := $(CHECK_DIR)/models/cells.v
 CHECK_LEFS = $(CELL_LEFS) $(MACRO_LEFS)
 KIT_VERILOG_DIR ?= $(KIT_DIR)/verilog/stdcell
 
-checks: check-reset-sim check-scan-shift check-slvt check-utilization check-clock-tree check-idle-power
+checks: check-reset-sim check-reset-sim-netlist check-scan-shift check-slvt check-utilization check-clock-tree check-idle-power
 
 # cell models
 # the kit models one threshold, so a run-time copy names each cell in every threshold
@@ -21,12 +21,18 @@ $(CHECK_CELL_MODELS): scripts/cell_models.py scripts/checks.mk
 # reset in four states
 # rtl, or the path of a netlist
 RESET_SIM_DESIGN ?= rtl
+RESET_SIM_NAME ?= reset-sim
 reset_sim_sources = $(if $(filter rtl,$(RESET_SIM_DESIGN)),$(CHECK_RTL),$(RESET_SIM_DESIGN))
 
 check-reset-sim: $(CHECK_CELL_MODELS)
-	python3 scripts/run_check.py --name reset-sim --limit 0 --timeout 1200 --log $(CHECK_DIR)/reset/$(notdir $(RESET_SIM_DESIGN)).log \
+	python3 scripts/run_check.py --name $(RESET_SIM_NAME) --limit 0 --timeout 1200 --log $(CHECK_DIR)/reset/$(notdir $(RESET_SIM_DESIGN)).log \
 	  --inputs $(reset_sim_sources) tb/reset_tb.sv -- \
-	  $(call check_simulation,$(reset_sim_sources) $(CHECK_CELL_MODELS) $(CHECK_MACRO_MODELS) tb/reset_tb.sv,reset_tb,$(CHECK_DIR)/reset)
+	  $(call check_simulation,$(reset_sim_sources) $(CHECK_CELL_MODELS) $(CHECK_MACRO_MODELS) tb/reset_tb.sv,reset_tb,$(CHECK_DIR)/reset,+check_name=$(RESET_SIM_NAME))
+
+# the same on the routed netlist, whose gates do not take an unknown condition as false as the RTL's
+# statements do
+check-reset-sim-netlist:
+	$(MAKE) check-reset-sim RESET_SIM_DESIGN=$(FINAL_DIR)/$(DESIGN_TOP).v RESET_SIM_NAME=reset-sim-netlist
 
 # threshold share
 # a DEF, or else a netlist

@@ -146,7 +146,11 @@ module reset_tb;
   endtask
 
   // sequence
+  // the check's name in the result line follows the design simulated
+  string check_name = "reset-sim";
+
   initial begin
+    void'($value$plusargs("check_name=%s", check_name));
     fork
       core_reset();
       reg_reset();
@@ -159,7 +163,7 @@ module reset_tb;
     repeat (WATCH_CYCLES / 2) @(posedge clk);
 
     $display("reset: %0d clk samples, %0d clk_reg samples, %0d failed accesses", core_samples, reg_samples, access_failures);
-    $display("RESULT reset-sim unknown_samples %0d", unknown_samples);
+    $display("RESULT %s unknown_samples %0d", check_name, unknown_samples);
     if (unknown_samples == 0 && access_failures == 0 && core_samples > 0 && reg_samples > 0) begin
       $display("BENCH PASS");
     end else begin

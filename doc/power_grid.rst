@@ -7,24 +7,28 @@ straps run east to west and M7 straps north to south, and both are joined to M5 
 every crossing. Nothing is drawn above M7. The grid script (flow/grid.tcl) holds every width and pitch
 below at its top.
 
-.. table:: Straps (from run R9 on)
+.. table:: Straps (from run R10 on)
 
    =====  ===========  ==========  ============================  =========================================
    layer  direction    width (um)  pitch of one net (um)         reach
    =====  ===========  ==========  ============================  =========================================
    M7     north-south  0.544       1.92, VSS 0.96 after VDD      whole die height, ends on north and south
-   M6     east-west    0.544       3.84, VSS 1.92 after VDD      whole die width, ends on east and west
-   M5     north-south  0.120       7.2                           core, joining rails to M6
+   M6     east-west    0.544       2.56, VSS 1.28 after VDD      whole die width, ends on east and west
+   M5     north-south  0.408       2.4, VSS 1.2 after VDD        core, joining rails to M6
    M5     north-south  0.120       2.4                           over each macro, joining its M4 bars
    M1/M2  east-west    0.018       every row                     rails and follow-pins
    =====  ===========  ==========  ============================  =========================================
 
-The M7 straps take 57% of M7's tracks and the M6 straps 28% of M6's; signals used 7% and 14% of those
-layers' capacity in run R8. The deck allows M6 and M7 no wider than 0.64 um, so the straps are sized by
-pitch, not width. M6 and M7 cuts stand 78 nm apart, since the deck's via spacing rejects the denser arrays
-that the grid generator would draw. The M6 straps are offset so that none lies on the global-routing rows
-that straddle the south macros' top edge, where the clock gap opens and M6 is the only east-west layer
-over the macros.
+The M7 straps take 57% of M7's area, the M6 straps 43% of M6's and the M5 core straps 34% of M5's between
+the macro rows. The technology's width table stops at 0.544 um on M6 and M7, so those straps are sized by
+pitch, not width; M5's widest step within the deck's 0.48 um is 0.408 um. The stacks from the rails to
+the M5 straps are two cuts wide, so that each blocks only a few M3 tracks. M6 and M7 cuts stand 78 nm
+apart, since the deck's via spacing rejects the denser arrays that the grid generator would draw. The M6
+straps are offset so that none lies on the row of global-routing cells that straddles the south macros'
+top edge, where the clock gap opens and M6 is the only east-west layer over the macros, and so that none
+overlaps the north macros' bottom edge by a sliver too thin for a cut. At eleven points on the north
+macros' lowest supply bars the grid generator removes two M4 to M5 cuts that would conflict with nearby
+shapes; each macro keeps its other bars and cuts.
 
 Supply pins
 -----------
@@ -33,15 +37,15 @@ The chip has nothing above M7 either, so it cannot reach the block from above. T
 are the strap ends on its edges, each 1 um long: M7 ends on the north and south edges and M6 ends on the
 east and west edges. With the frozen outline the pins are:
 
-.. table:: Supply pins of run R9 (die 306.720 x 209.520 um, positions of pin centres in um)
+.. table:: Supply pins of run R10 (die 306.720 x 209.520 um, positions of pin centres in um)
 
    ====  =====  ===============  ==========================================  ====
    net   layer  edges            positions                                   pins
    ====  =====  ===============  ==========================================  ====
    VDD   M7     north and south  x = 3.16 to 302.68, every 1.92              314
-   VDD   M6     west and east    y = 3.18 to 206.70, every 3.84              108
+   VDD   M6     west and east    y = 2.51 to 207.31, every 2.56              162
    VSS   M7     north and south  x = 4.12 to 303.64, every 1.92              314
-   VSS   M6     west and east    y = 5.10 to 204.78, every 3.84              106
+   VSS   M6     west and east    y = 3.79 to 206.03, every 2.56              160
    ====  =====  ===============  ==========================================  ====
 
 Sign-off is fed at exactly these points (signoff/power_sources.toml, written from the routed DEF by
@@ -51,7 +55,7 @@ Static drop
 -----------
 
 The limit is 2.5% of the 0.7 V supply on each rail, with each 256x32 macro counted at 2 mW, each 256x64 at
-3 mW and each 256x128 at 5 mW; sign-off puts the block's power in the workload at 196 mW (runs R8 and R9).
+3 mW and each 256x128 at 5 mW; sign-off puts the block's power in the workload at 196 mW (runs R8 and R9) and 197 mW (R10).
 
 .. table:: Worst static drop in sign-off
 
@@ -60,6 +64,7 @@ The limit is 2.5% of the 0.7 V supply on each rail, with each 256x32 macro count
    ====  ==========================================  ==================  ==================
    R8    M7 every 7.68 um, M6 every 10.88 um a net   7.87% (55.1 mV)     7.81% (54.7 mV)
    R9    M7 every 1.92 um, M6 every 3.84 um a net    2.46% (17.2 mV)     2.65% (18.5 mV)
+   R10   as R9, M6 every 2.56 um, M5 0.408 um wide   1.78% (12.5 mV)     1.85% (12.9 mV)
    ====  ==========================================  ==================  ==================
 
 In R8 the worst points lay near the middle of the die (162, 117 um for VDD), as they must where current
@@ -70,6 +75,28 @@ since the macros that draw much of the current sit near the edges; scaled by R8'
 denser grid at about 2.1%. R9 measured 2.46% on VDD, within the limit by 0.04 points, and
 2.65% on VSS (at 149.5, 88.0 um, beside the clock root), over it by 0.15 points. The VSS straps sit half a
 pitch from the VDD straps, and the cells' VSS rails carry the clock tree's large buffers near the die's
-middle. The grid is therefore not yet closed: the next step is to widen the M5 core straps, which the deck
-allows up to 0.48 um and which join the rails to M6 at 7.2 um, or to bring the M6 straps closer still,
-with both rails given margin.
+middle. R9's grid was therefore not closed.
+
+Along R9's rows the cells' drop varied by about 0.5 mV between the M5 straps and by up to 2 mV beside
+the clock tree's large buffers, under some 15 mV common to the whole neighbourhood: nearly all of the drop
+lay across the M6 and M7 straps, not in the rails. scripts/grid_model.py models the three strap layers as
+sheets that conduct only along their straps, fed at the die's edges and loaded by each instance's power
+from R9's sign-off at its place in R9's routed DEF, each macro's spread over its footprint. It gave 18.2 mV
+at (154, 102 um) for R9's grid, against the 17.2 mV that sign-off measured on VDD, and relative to R9:
+
+.. table:: Grid choices in the sheet model (R9's placement and power)
+
+   ==================================================  ========
+   grid                                                drop
+   ==================================================  ========
+   R9                                                  100%
+   M6 every 2.56 um                                    93%
+   M5 core straps 0.408 um wide every 2.4 um           80%
+   both (R10)                                          76%
+   M6 every 1.92 um, M5 0.408 um every 3.6 um          76%
+   ==================================================  ========
+
+R10 takes both changes, which leaves more of M6 free than the last row. Sign-off measured 1.78% on VDD
+and 1.85% on VSS (run R10), 72% and 70% of R9's, within the limit by 0.72 and 0.65 points. Both worst
+points lie beside the clock tree's buffers near the die's middle (162.1, 93.2 um on VDD and 161.1, 93.4 um
+on VSS).

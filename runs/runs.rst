@@ -4,7 +4,7 @@ Run table
 One row a run and stage: setup at SS (func), hold at SS and FF, on estimated wires up to global routing
 and on extracted wires after detailed routing. Run records: runs/layout_to_gds.rst (interim netlist, R1
 to R5), runs/sizing.rst, runs/throughput.rst, runs/timing.rst, runs/signoff_first.rst, runs/rtl_freeze.rst
-and runs/signoff_r9.rst.
+runs/signoff_r9.rst and runs/signoff_r10.rst.
 
 .. table::
 
@@ -33,6 +33,10 @@ and runs/signoff_r9.rst.
    R9     3be47cd      clock tree    met       0            0 / 0       --        --     122,456   20,073.4
    R9     3be47cd      global route  met       0            0 / 0       0         --     124,609   20,197.1
    R9     3be47cd      route         met       0            0 / 0       0         0      124,609   20,197.1
+   R10    3be47cd      placement     met       0            0 / --      --        --     119,542   19,464.4
+   R10    3be47cd      clock tree    met       0            0 / 0       --        --     123,492   20,191.0
+   R10    3be47cd      global route  met       0            0 / 0       0         --     125,333   20,298.6
+   R10    3be47cd      route         met       0            0 / 0       0         0      125,333   20,298.6
    =====  ===========  ============  ========  ===========  ==========  ========  =====  ========  ===========
 
 The R1 to R5 rows are on copies of the RTL taken while it was being written, and judge the stages, not the
@@ -47,3 +51,9 @@ drop failed sign-off; R9 has M7 and M6 straps at a quarter and about a third of 
 (doc/power_grid.rst), and its global route counts overflow by the router's own verdict. Its two edges over
 the adjusted capacity lie at the north-east corner of the south row's macro west of the clock gap. After
 routing R9 has 269 ps of clk insertion at SS and 112 ps for clk_reg.
+
+R10 is R9 with M6 straps at two thirds of R9's pitch and M5 core straps 0.408 um wide at three times
+R9's count (doc/power_grid.rst), for R9's drop on VSS. Its global route has 16 edges over the adjusted
+capacity, most around the north-east corner of the same macro and in the logic up to 25 um north of it,
+one at the south-east corner of the west bin-index macros, with no overflow.
+After routing R10 has 267 ps of clk insertion at SS and 134 ps for clk_reg.

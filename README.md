@@ -11,29 +11,30 @@ to M7, at 1.0 GHz, with six kernel lanes and 24 SRAM macros.
 ![Routed layout](doc/images/layout.png)
 
 **The block is not signed off.** The table gives the targets of the requirements against the measured
-results. Each figure names the run that made it (runs/). R9 is the frozen RTL on the frozen outline.
+results. Each figure names the run that made it (runs/). R10 is the frozen RTL on the frozen outline with
+the final power grid.
 
 | target (requirements) | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, no negative slack | met in the flow's timing; +30.3 ps worst setup in the sign-off run's SS reports (its slack check had not given a verdict; on R8 it passed at +32.2 ps) | R9, sign-off |
-| hold at SS and FF, both modes | no negative slack | met in the flow's timing; +8.9 ps worst hold (FF, func) in the sign-off run's reports, shift at FF not yet written (on R8 the slack check passed at +8.4 ps) | R9, sign-off |
-| placed design | worst slack no worse than -50 ps | -4.3 ps at SS after global placement; met after repair | R9 placement |
-| static IR drop, each rail | at most 2.5% | VDD 2.46% (17.2 mV) passes; VSS 2.65% (18.5 mV) fails; R8's first grid had 7.87% (doc/power_grid.rst) | R9, sign-off |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, no negative slack | slack check passed; +54.0 ps worst setup (func, SS) | R10, sign-off |
+| hold at SS and FF, both modes | no negative slack | slack check passed; +4.3 ps worst hold (FF, both modes), +13.2 ps at SS | R10, sign-off |
+| placed design | worst slack no worse than -50 ps | met at SS after global placement | R10 placement |
+| static IR drop, each rail | at most 2.5% | VDD 1.78% (12.5 mV), VSS 1.85% (12.9 mV); R9 had 2.65% on VSS (doc/power_grid.rst) | R10, sign-off |
 | throughput figure: cycles per shot x lanes / (3 x terms per update) | at most 1.0 | 1.014 (13.20 cycles a shot, 26.03 terms an update, 6 lanes) | bench workload |
 | terms per update in the workload | at least 24 | 26.03 | bench workload |
 | dose loop, last term's dose read to new dose visible | at most 12 cycles | 12 cycles on every update (RTL assertion) | bench, built with assertions |
-| logic cells at synthesis | about 50,000 planned, 100,000 ceiling in the limits | 111,056 (124,609 cells routed); the size check passes | synthesis of 3be47cd, R9 |
-| SLVT share of standard-cell instances | at most 35% | 8.4% | R9, own check |
-| idle standard-cell power against full load | at most 15% | 1.09% (0.714 mW idle against 65.64 mW in the workload, standard cells at TT) | R9 routed netlist with extracted wires, own check |
-| outline | about 3:2, 52% at RTL freeze | die 306.720 x 209.520 um (64,264 um2, 1.46:1), core 302.400 x 205.200 um; 51.9% with scan flops from synthesis, 54.5% routed | RTL freeze, R9 |
-| clock tree, func at SS | (reported) | clk 207.6 to 315.5 ps insertion, 107.9 ps skew; clk_reg 100.6 to 127.0 ps, 26.4 ps | R9, own check |
-| pin edges | shot in west, shot out east, register port south | as required | R9, floorplan check |
-| layers | signals M2 to M7, nothing above M7 | nothing above M7 in the platform, the routed DEF or the GDS | R9, stack check |
-| router DRC, antennas | none | 0 router violations, 0 antenna violations | R9 |
-| scan | every chain shifts | 16 chains, 26,847 flops, all shift | R9, own check |
-| reset | no control output unknown after reset | none, on the RTL and the routed netlist | R9, own four-state check |
-| mutants | 26 of 30 and 14 of 20 | 25 of 30 and 14 of 20 | sign-off mutants on 565479f |
-| coverage | 90% lines and branches | passed | R9, sign-off coverage |
+| logic cells at synthesis | about 50,000 planned, 100,000 ceiling in the limits | 111,056 (125,333 cells routed); the size check passes | synthesis of 3be47cd, R10 |
+| SLVT share of standard-cell instances | at most 35% | 9.48% | R10, own check |
+| idle standard-cell power against full load | at most 15% | 1.17% (0.778 mW idle against 66.24 mW in the workload, standard cells at TT) | R10 routed netlist with extracted wires, own check |
+| outline | about 3:2, 52% at RTL freeze | die 306.720 x 209.520 um (64,264 um2, 1.46:1), core 302.400 x 205.200 um; 51.9% with scan flops from synthesis, 54.6% routed | RTL freeze, R10 |
+| clock tree, func at SS | (reported) | clk 209.9 to 315.3 ps insertion, 105.4 ps skew; clk_reg 122.5 to 144.9 ps, 22.4 ps | R10, own check |
+| pin edges | shot in west, shot out east, register port south | as required | R10, floorplan check |
+| layers | signals M2 to M7, nothing above M7 | nothing above M7 in the platform, the routed DEF or the GDS | R10, stack check |
+| router DRC, antennas | none | 0 router violations, 0 antenna violations | R10 |
+| scan | every chain shifts | 16 chains, 26,847 flops, all shift | R10, own check |
+| reset | no control output unknown after reset | none on the RTL; on the synthesized and routed netlists every control output stays unknown when both resets are released together at their minimum lengths (design review C1) | R10, own four-state check |
+| mutants | 26 of 30 and 14 of 20 | 25 of 30 and 14 of 20 | R10, sign-off |
+| coverage | 90% lines and branches | passed | R10, sign-off |
 
 ## Documents
 
@@ -89,13 +90,14 @@ on clock edges, is the last RTL change; its synthesis gives 111,056 logic cells,
 cells (18,882.7 um2 with the scan flops) and 13,342.6 um2 of macros, and the outline that 52% gives at
 3:2 (core 302.400 x 205.200 um, die 306.720 x 209.520 um) is fixed in flow/config.mk.
 
-The block reaches GDS at full size on the frozen outline (run R9), routes clean on M2 to M7, meets setup
-and hold in the flow's timing at SS and FF, and runs the project's own checks clean. One whole sign-off
-run was started on R9 (runs/signoff_r9.rst): lock, size, design, structure, equiv, bench, coverage,
-crossings, grid, placement, lvs, rtl, power, macros and corners passed, and the drop failed on VSS (2.65%
-against 2.5%; VDD 2.46%), before the session's time ended with mutants, gatesim, routing, DRC and the
-timing checks still running. That run therefore has no verdict, and the block is not signed off. The first whole
-run, on R7, is in runs/signoff_first.rst.
+The block reaches GDS at full size on the frozen outline (run R10), routes clean on M2 to M7, and meets
+setup and hold in sign-off at SS and FF in both modes. The whole sign-off run on R10 (runs/signoff_r10.rst)
+passed 25 checks, among them slack, gatesim, DRC, LVS, routing, crossings, clocks, electrical and power;
+the mutant bar and the throughput goal stayed open on their pending rows; and the drop check, whose
+figures pass (VDD 1.78%, VSS 1.85%), failed only on the pending row of R9's drop, so the verdict was
+`SIGNOFF FAIL`. That row is now removed, and with it the same results give every failure on the pending
+list. The earlier whole runs are in runs/signoff_first.rst (R7) and runs/signoff_r9.rst (R9, ended
+by the session's time without a verdict).
 
 Open items stand in signoff/pending, each with its figure:
 
@@ -104,13 +106,12 @@ Open items stand in signoff/pending, each with its figure:
 - the mutant bar over all modules (25 of 30 against 26), where the survivors change only the clock gating
   or timing, or need a lane sum that the ports cannot steer (runs/mutants.rst);
 - the logic cell count, about twice the plan's 50,000 (runs/sizing.rst);
-- the static drop on VSS of R9, 2.65% against 2.5%, which the next grid change (wider M5 core straps or
-  closer M6 straps) is to close (doc/power_grid.rst).
-
-Not settled by a finished sign-off run: DRC of R9, its slack, clock and electrical
-checks (all passed on R8, which differs by the grid), gatesim and the goals.
+- the four-state reset simulation of the netlist, which fails when both resets are released together at
+  their minimum lengths: the core leaves reset before the register port's clk_reg side has taken its own,
+  and samples that side's unreset request (design review C1, whose fix changes the RTL).
 
 The project's own checks (scripts/checks.mk) measure what the sign-off command does not: the scan shift
-through every chain, a four-state reset simulation in the simulator, the SLVT share, utilization, clock
-skew and insertion delay with the clock-pin slew, and idle power against full load. `make checks` runs
-them on the routed block, and `make signoff` runs them after the sign-off command.
+through every chain, a four-state reset simulation in the simulator on the RTL and on the routed netlist,
+the SLVT share, utilization, clock skew and insertion delay with the clock-pin slew, and idle power
+against full load. `make checks` runs them on the routed block, and `make signoff` runs them after the
+sign-off command.

@@ -80,7 +80,13 @@ The drop check failed in the whole run only on the pending row of R9's drop, und
 With the row removed (commit 56da6a4), the drop check was run again alone on the same layout
 (`signoff run signoff/cliffside.toml --only ir -D flow=build/flow_r10`):
 
-The run had not ended when this record was committed.
+The run passed the drop check with the same figures, VDD 1.78% and VSS 1.85%:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 4948 s
+           note: static, with ideal supplies: VDD at the 476 points of power.sources; VSS at the 474 points of power.sources
+   SIGNOFF PARTIAL cliffside (not signed off): 1 passed; not run: lock, design, bench, ...
 
 Own checks on R10
 -----------------

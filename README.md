@@ -95,8 +95,8 @@ setup and hold in sign-off at SS and FF in both modes. The whole sign-off run on
 passed 25 checks, among them slack, gatesim, DRC, LVS, routing, crossings, clocks, electrical and power;
 the mutant bar and the throughput goal stayed open on their pending rows; and the drop check, whose
 figures pass (VDD 1.78%, VSS 1.85%), failed only on the pending row of R9's drop, so the verdict was
-`SIGNOFF FAIL`. That row is now removed, and with it the same results give every failure on the pending
-list. The earlier whole runs are in runs/signoff_first.rst (R7) and runs/signoff_r9.rst (R9, ended
+`SIGNOFF FAIL`. That row is now removed; run alone on the same layout without it, the drop check passed
+with the same figures, so every failure of R10 is on the pending list. The earlier whole runs are in runs/signoff_first.rst (R7) and runs/signoff_r9.rst (R9, ended
 by the session's time without a verdict).
 
 Open items stand in signoff/pending, each with its figure:

@@ -37,11 +37,12 @@ First review
    L5    clk reset during an acknowledge gave        serious   clk-side read data not reset; core reset    bench runs core reset,
          reg_ack high with zero data                           brought into clk_reg holds reg_ack low;     register-port reset, both resets
                                                                request served after the reset
-   B1    bin-index macros overlapped by 10.5 um      serious   both at the west end of the north row, side  floorplan script's own checks;
-         and left the shot input no edge                       by side; kernel tables at the east end of    CI floorplan check
-                                                               the south row; 31 um of west edge free
-   B2    whole-strap power pins hid the drop of an   serious   power pins are the strap ends on the edges;  sign-off ir check with sources
-         edge-fed block                                        widths from the end-fed analysis             at the strap ends
+   B1    bin-index macros overlapped by 10.5 um      serious   both at the west end of the north row,      floorplan script's own checks;
+         and left the shot input no edge                       side by side; kernel tables at the east     CI floorplan check
+                                                               end of the south row; 31 um of west edge
+                                                               free
+   B2    whole-strap power pins hid the drop of an   serious   power pins are the strap ends on the        sign-off ir check with sources
+         edge-fed block                                        edges; widths from the end-fed analysis     at the strap ends
    B3    dose loop of 14 to 19 cycles against 12     serious   as O1; loop counted from the last term's    dose loop assertion; placed
                                                                dose read, 12 cycles by the loop table       timing at SS
    ====  ==========================================  ========  ==========================================  ==============================
@@ -73,7 +74,7 @@ Second review
          longer be set; stop waited for the next               stop acts at once when no stripe is open
          stripe's end
    S4    out-of-order grants could park a term at a  serious   a term is granted only when its dose will   dose loop assertion; every bench
-         lane behind the update it waits for, and              be final when it reaches the lane, so      run's watchdog; workload
+         lane behind the update it waits for, and              be final when it reaches the lane, so       run's watchdog; workload
          the block hung                                        lanes never stall                           throughput
    S5    at 7 or 8 lanes the banks cannot serve 78   moderate  LANES limited to 4 to 6, checked against    bank budget in the
          geometry accesses in the cycles the lanes             the bank budget                             specification; workload run
@@ -103,17 +104,21 @@ Found by the project's own checks
    ====  ==========================================  ========  ==========================================  ==============================
    id    failing case                                severity  fix                                         covered by
    ====  ==========================================  ========  ==========================================  ==============================
-   C1    with both resets asserted from an unknown   moderate  open: the core side is to hold its request  four-state reset simulation
-         state and released at their minimum                   synchronizer clear until the clk_reg side   of the netlist (fails, listed
-         lengths, the core leaves reset about ten              reports, through a synchronizer of its      in the pending list)
-         core cycles before the register port's                own, that its reset has been taken
-         clk_reg side has taken its reset (F1), and
-         samples that side's unreset request; a
-         random start may serve a phantom access
+   C1    with both resets asserted from an unknown   moderate  the clk side holds its request              four-state reset simulation
+         state and released at their minimum                   synchronizer clear for 64 clk cycles after  of the synthesized and routed
+         lengths, the core leaves reset about ten              the core reset ends (six clk_reg cycles at  netlists; bench runs core
+         core cycles before the register port's                the specified clocks), so that it samples   reset, register-port reset
+         clk_reg side has taken its reset (F1), and            the request only once the clk_reg side has  and both resets at the minimum
+         samples that side's unreset request; a                taken the core reset, at most three         lengths
+         random start may serve a phantom access               clk_reg cycles after rst_n falls
    ====  ==========================================  ========  ==========================================  ==============================
 
-The RTL's four-state simulation passes C1, since its statements take an unknown condition as false; the
-synthesized and routed netlists show every control output unknown from the core's release on. In a trial
-with the core reset held for 48 core cycles, until the clk_reg side had taken its own, the synthesized
-netlist passed.
+The RTL's four-state simulation passed C1 before the fix, since its statements take an unknown condition
+as false; the synthesized and routed netlists of RTL 3be47cd showed every control output unknown from the
+core's release on. The fix counts clk cycles rather than waiting for a report from the clk_reg side:
+every clk_reg flop is unknown until that side's reset synchronizer has passed the reset, up to three
+clk_reg cycles after assertion, and any clk flop that sampled a report from that side in the meantime
+would itself turn unknown. The count is the clk side's own state and is known from its reset on. With
+the fix, the four-state simulation of the synthesized netlist and of run R11's routed netlist passes
+(runs/signoff_r11.rst).
 

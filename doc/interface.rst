@@ -146,7 +146,11 @@ host starts again from step 1 of the handshake.
 
 After ``rst_n`` is released, ``shot_in_ready`` stays low until the tables are loaded and ``CTRL.enable`` is
 set. A register access may start in the first ``clk_reg`` cycle after either reset ends, and is served
-once both sides are out of reset.
+once both sides are out of reset. The core side takes no request until 64 ``clk`` cycles after the core
+reset ends, since the ``clk_reg`` side takes the core reset up to three ``clk_reg`` cycles after ``rst_n``
+falls. The core side thus never acts on a request that the ``clk_reg`` side forwarded before taking the
+reset, nor on an unknown one at power-up; a request that is still outstanding is forwarded again after
+the reset and served as above.
 
 Clock gating
 ------------

@@ -405,7 +405,10 @@ macro gets a buffer of its own beside its clock pin. clk_reg has its own small t
 
 The register port crosses between the clocks through two-flop synchronizers on the request and the
 acknowledge, with the held address, data and read data sampled only under a synchronized level. Both
-resets enter through two-flop reset synchronizers, which assert and release on clock edges. The constraints bound each
+resets enter through two-flop reset synchronizers, which assert and release on clock edges. The clk side
+holds its request synchronizer clear for 64 clk cycles after the core reset ends (six clk_reg cycles at
+the specified clocks), since the clk_reg side takes the core reset up to three clk_reg cycles after rst_n
+falls, which at the minimum core reset is after the clk side has left reset. The constraints bound each
 crossing to one period of the capturing clock and remove its hold check.
 
 Scan

@@ -81,9 +81,33 @@ module reg_port (
 
   // clk side
 
+  // The clk_reg side takes the core reset through its own synchronizer, two or three clk_reg cycles after
+  // rst_n falls; at the minimum core reset that is after the clk side has left reset, and until then the
+  // clk_reg side's request is the one from before the reset (unknown at power-up). The clk side therefore
+  // takes no request until SETTLE_CYCLES clk cycles after its own reset ends: 64 clk cycles, six clk_reg
+  // cycles at the specified clocks, against at most three clk_reg cycles from rst_n falling.
+  localparam int SETTLE_CYCLES = 64;
+  localparam int SETTLE_BITS = $clog2(SETTLE_CYCLES);
+
+  logic [SETTLE_BITS-1:0] settle_count;
+  logic settled;
+  logic request_rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle_count <= '0;
+      settled <= 1'b0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 1'b1;
+      settled <= settle_count == SETTLE_BITS'(SETTLE_CYCLES - 1);
+    end
+  end
+
+  assign request_rst_n = rst_n && settled;
+
   sync_2ff u_request_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(request_rst_n),
     .d(request),
     .q(request_seen)
   );

@@ -10,7 +10,7 @@ and 14 of them. The first draw on the committed RTL caught 23 and 10.
    bench                                        all         control     minutes
    ===========================================  ==========  ==========  =======
    eleven runs, RTL f323f7f                     23 of 30    10 of 20    20
-   twelve runs with case contrast, RTL of 04:52  23 of 30    13 of 20    19
+   twelve runs, case contrast, RTL of 04:52      23 of 30    13 of 20    19
    synchronous reset assertion, RTL 3be47cd     24 of 30    13 of 20    --
    case small/b on slot reuse, RTL 3be47cd      25 of 30    13 of 20    --
    case contrast with corner stripes, 3be47cd   25 of 30    14 of 20    18

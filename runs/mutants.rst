@@ -14,6 +14,7 @@ and 14 of them. The first draw on the committed RTL caught 23 and 10.
    synchronous reset assertion, RTL 3be47cd     24 of 30    13 of 20    --
    case small/b on slot reuse, RTL 3be47cd      25 of 30    13 of 20    --
    case contrast with corner stripes, 3be47cd   25 of 30    14 of 20    18
+   register port reset hold-off, RTL 2738c15    25 of 30    14 of 20    17
    ===========================================  ==========  ==========  =======
 
 The twelfth run streams the case contrast, whose doses swing between updates (146 shots change dose at
@@ -25,7 +26,9 @@ search.
 Survivors
 ---------
 
-The last three rows are on the RTL whose reset synchronizers assert on clock edges; the draw of mutants
+The last row is on RTL 2738c15, whose register port holds its request synchronizer clear after the core
+reset; it drew the same 50 mutants as the row before it and left the same survivors. The three rows
+before it are on the RTL whose reset synchronizers assert on clock edges; the draw of mutants
 follows the RTL, so the survivors are not all those of the earlier rows. With that RTL the reset
 synchronizer's mutant of the earlier draw is gone. The new phase b of case small (a stripe whose slots
 are taken again one window later, every word converged) caught bypass entry 3's hold bit inverted: the

@@ -47,3 +47,28 @@ run of its layout checks (crossings, timing, power and drop) passed crossings an
 +32.2 ps of setup and +8.4 ps of hold slack, and failed only the static drop: 7.87% on VDD and 7.81% on VSS
 against 2.5% (doc/power_grid.rst). R9 is the same netlist with the denser grid that this called for; its
 figures are in the run table and in runs/signoff_r9.rst.
+
+Change after the freeze
+-----------------------
+
+One RTL change followed the freeze, for a fault that the four-state reset simulation of R10's routed
+netlist found (design review C1, found by the project's own checks): released together at their minimum
+lengths, the core left reset before the register port's clk_reg side had taken the core reset, and
+sampled that side's request from before it. From commit 2738c15 the clk side holds its request
+synchronizer clear for 64 clk cycles after the core reset ends. Synthesis of that RTL:
+
+.. table:: Synthesis of RTL 2738c15 (as above)
+
+   =============================================  ==============
+   figure                                         value
+   =============================================  ==============
+   logic cells                                    110,036
+   standard-cell area                             16,828.5 um2
+   flops given scan twins after the floorplan     26,854
+   standard-cell area with the scan flops         18,786.2 um2
+   macro area                                     13,342.6 um2
+   =============================================  ==============
+
+The seven flops of the count add little; synthesis of the whole netlist moved the count by 1,020 cells
+and the area by 97.0 um2. The outline stays: (18,786.2 + 13,342.6) / 62,052.5 = 51.8%, within the
+floorplan check's point of 52%. R11 is this RTL on the frozen outline.

@@ -4,7 +4,7 @@ Run table
 One row a run and stage: setup at SS (func), hold at SS and FF, on estimated wires up to global routing
 and on extracted wires after detailed routing. Run records: runs/layout_to_gds.rst (interim netlist, R1
 to R5), runs/sizing.rst, runs/throughput.rst, runs/timing.rst, runs/signoff_first.rst, runs/rtl_freeze.rst
-runs/signoff_r9.rst and runs/signoff_r10.rst.
+runs/signoff_r9.rst, runs/signoff_r10.rst and runs/signoff_r11.rst.
 
 .. table::
 
@@ -37,6 +37,10 @@ runs/signoff_r9.rst and runs/signoff_r10.rst.
    R10    3be47cd      clock tree    met       0            0 / 0       --        --     123,492   20,191.0
    R10    3be47cd      global route  met       0            0 / 0       0         --     125,333   20,298.6
    R10    3be47cd      route         met       0            0 / 0       0         0      125,333   20,298.6
+   R11    2738c15      placement     -46.7     -0.08        0 / --      --        --     118,213   19,386.7
+   R11    2738c15      clock tree    met       0            0 / 0       --        --     122,820   20,222.5
+   R11    2738c15      global route  met       0            0 / 0       0         --     125,214   20,365.9
+   R11    2738c15      route         met       0            0 / 0       0         0      125,214   20,365.9
    =====  ===========  ============  ========  ===========  ==========  ========  =====  ========  ===========
 
 The R1 to R5 rows are on copies of the RTL taken while it was being written, and judge the stages, not the
@@ -57,3 +61,10 @@ R9's count (doc/power_grid.rst), for R9's drop on VSS. Its global route has 16 e
 capacity, most around the north-east corner of the same macro and in the logic up to 25 um north of it,
 one at the south-east corner of the west bin-index macros, with no overflow.
 After routing R10 has 267 ps of clk insertion at SS and 134 ps for clk_reg.
+
+R11 is the RTL of 2738c15, the one change after the freeze (design review C1, runs/rtl_freeze.rst), on
+R10's outline, grid and settings. Its placement missed setup by 46.7 ps with ideal clocks, inside the
+placed design's bar of 50 ps, where R10's met; the worst paths there were repaired after the tree. Its
+global route has 27 edges over the adjusted capacity and no overflow. After routing R11 has 295 ps of clk
+insertion at SS and 116 ps for clk_reg; the worst hold slack on the routed wires in the flow's own timing
+is 8.5 ps. Synthesis through the GDS took about 20 minutes at eight threads.

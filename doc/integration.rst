@@ -60,8 +60,10 @@ strap end with M7 or M6 of the same net. The power grid document lists the posit
 Programming
 -----------
 
-After power-up or a core reset, the host loads the 256 kernel words (broadcast to every lane's table),
-the 16 curve words and the tolerance with CTRL.stop set, then writes CTRL with enable set and stop clear.
+After power-up or a core reset, the host may start a register access at once; the core serves it from 64
+clk cycles after the core reset ends (the interface specification, "Resets"). The host loads the 256
+kernel words (broadcast to every lane's table), the 16 curve words and the tolerance with CTRL.stop set,
+then writes CTRL with enable set and stop clear.
 Between stripes the host may set stop, wait for STATUS.idle, reload the tables and clear stop again.
 The kernel tables are memories and keep their contents through a core reset, but the curve and the
 tolerance are cleared by it.

@@ -59,7 +59,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.request", "u_reg_port.acknowledge"]
-reason = "four-phase request and acknowledge levels of the register port"
+gated_by = ["u_reg_port.settled"]
+reason = "four-phase request and acknowledge levels of the register port; the clk side holds the request's synchronizer clear until settled, 64 clk cycles after the core reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -11,30 +11,30 @@ to M7, at 1.0 GHz, with six kernel lanes and 24 SRAM macros.
 ![Routed layout](doc/images/layout.png)
 
 **The block is not signed off.** The table gives the targets of the requirements against the measured
-results. Each figure names the run that made it (runs/). R10 is the frozen RTL on the frozen outline with
-the final power grid.
+results. Each figure names the run that made it (runs/). R11 is the last RTL (2738c15, one change after
+the freeze) on the frozen outline with the final power grid.
 
 | target (requirements) | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, no negative slack | slack check passed; +54.0 ps worst setup (func, SS) | R10, sign-off |
-| hold at SS and FF, both modes | no negative slack | slack check passed; +4.3 ps worst hold (FF, both modes), +13.2 ps at SS | R10, sign-off |
-| placed design | worst slack no worse than -50 ps | met at SS after global placement | R10 placement |
-| static IR drop, each rail | at most 2.5% | VDD 1.78% (12.5 mV), VSS 1.85% (12.9 mV); R9 had 2.65% on VSS (doc/power_grid.rst) | R10, sign-off |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, no negative slack | slack check passed; +34.0 ps worst setup (func, SS) | R11, sign-off |
+| hold at SS and FF, both modes | no negative slack | slack check passed; +7.5 ps worst hold (func, FF), +9.8 ps in shift, +28.6 ps at SS | R11, sign-off |
+| placed design | worst slack no worse than -50 ps | -46.7 ps at SS after global placement, ideal clocks; the placement check passed | R11 placement, sign-off |
+| static IR drop, each rail | at most 2.5% | VDD 1.86% (13.0 mV), VSS 1.90% (13.3 mV); R9 had 2.65% on VSS (doc/power_grid.rst) | R11, sign-off |
 | throughput figure: cycles per shot x lanes / (3 x terms per update) | at most 1.0 | 1.014 (13.20 cycles a shot, 26.03 terms an update, 6 lanes) | bench workload |
 | terms per update in the workload | at least 24 | 26.03 | bench workload |
 | dose loop, last term's dose read to new dose visible | at most 12 cycles | 12 cycles on every update (RTL assertion) | bench, built with assertions |
-| logic cells at synthesis | about 50,000 planned, 100,000 ceiling in the limits | 111,056 (125,333 cells routed); the size check passes | synthesis of 3be47cd, R10 |
-| SLVT share of standard-cell instances | at most 35% | 9.48% | R10, own check |
-| idle standard-cell power against full load | at most 15% | 1.17% (0.778 mW idle against 66.24 mW in the workload, standard cells at TT) | R10 routed netlist with extracted wires, own check |
-| outline | about 3:2, 52% at RTL freeze | die 306.720 x 209.520 um (64,264 um2, 1.46:1), core 302.400 x 205.200 um; 51.9% with scan flops from synthesis, 54.6% routed | RTL freeze, R10 |
-| clock tree, func at SS | (reported) | clk 209.9 to 315.3 ps insertion, 105.4 ps skew; clk_reg 122.5 to 144.9 ps, 22.4 ps | R10, own check |
-| pin edges | shot in west, shot out east, register port south | as required | R10, floorplan check |
-| layers | signals M2 to M7, nothing above M7 | nothing above M7 in the platform, the routed DEF or the GDS | R10, stack check |
-| router DRC, antennas | none | 0 router violations, 0 antenna violations | R10 |
-| scan | every chain shifts | 16 chains, 26,847 flops, all shift | R10, own check |
-| reset | no control output unknown after reset | none on the RTL; on the synthesized and routed netlists every control output stays unknown when both resets are released together at their minimum lengths (design review C1) | R10, own four-state check |
-| mutants | 26 of 30 and 14 of 20 | 25 of 30 and 14 of 20 | R10, sign-off |
-| coverage | 90% lines and branches | passed | R10, sign-off |
+| logic cells at synthesis | about 50,000 planned, 100,000 ceiling in the limits | 110,036 (125,214 cells routed); the size check passes | synthesis of 2738c15, R11 |
+| SLVT share of standard-cell instances | at most 35% | 9.02% | R11, own check |
+| idle standard-cell power against full load | at most 15% | 1.06% (0.707 mW idle against 66.66 mW in the workload, standard cells at TT) | R11 routed netlist with extracted wires, own check |
+| outline | about 3:2, 52% at RTL freeze | die 306.720 x 209.520 um (64,264 um2, 1.46:1), core 302.400 x 205.200 um; 51.9% with scan flops from synthesis at the freeze (51.8% for 2738c15), 54.75% routed | RTL freeze, R11 |
+| clock tree, func at SS | (reported) | clk 237.0 to 342.6 ps insertion, 105.6 ps skew; clk_reg 105.1 to 127.2 ps, 22.0 ps | R11, own check |
+| pin edges | shot in west, shot out east, register port south | as required | R11, floorplan check |
+| layers | signals M2 to M7, nothing above M7 | nothing above M7 in the platform, the routed DEF or the GDS | R11, stack check |
+| router DRC, antennas | none | 0 router violations, 0 antenna violations; sign-off DRC passed | R11 |
+| scan | every chain shifts | 16 chains, 26,854 flops, all shift | R11, own check |
+| reset | no control output unknown after reset | none on the RTL, the synthesized netlist or the routed netlist (R10's netlist failed: design review C1, fixed in 2738c15) | R11, own four-state check |
+| mutants | 26 of 30 and 14 of 20 | 25 of 30 and 14 of 20 | R11, sign-off |
+| coverage | 90% lines and branches | passed | R11, sign-off |
 
 ## Documents
 
@@ -85,19 +85,21 @@ for pictures, KLayout for the GDS, Verilator for the bench, and the ASAP7 kit un
 
 ## Status
 
-RTL freeze is declared (runs/rtl_freeze.rst): the RTL of commit 3be47cd, whose reset synchronizers assert
-on clock edges, is the last RTL change; its synthesis gives 111,056 logic cells, 16,925.5 um2 of standard
-cells (18,882.7 um2 with the scan flops) and 13,342.6 um2 of macros, and the outline that 52% gives at
-3:2 (core 302.400 x 205.200 um, die 306.720 x 209.520 um) is fixed in flow/config.mk.
+RTL freeze is declared (runs/rtl_freeze.rst) at commit 3be47cd, whose synthesis gave 111,056 logic
+cells, 16,925.5 um2 of standard cells (18,882.7 um2 with the scan flops) and 13,342.6 um2 of macros; the
+outline that 52% gives at 3:2 (core 302.400 x 205.200 um, die 306.720 x 209.520 um, 64,264 um2) is fixed
+in flow/config.mk. One RTL change followed the freeze, for a fault that the four-state reset simulation
+of the routed netlist found (design review C1): from commit 2738c15 the register port's clk side takes no
+request until 64 clk cycles after the core reset. Its synthesis gives 110,036 logic cells and 18,786.2 um2
+with the scan flops, 51.8% of the frozen core with the macros.
 
-The block reaches GDS at full size on the frozen outline (run R10), routes clean on M2 to M7, and meets
-setup and hold in sign-off at SS and FF in both modes. The whole sign-off run on R10 (runs/signoff_r10.rst)
-passed 25 checks, among them slack, gatesim, DRC, LVS, routing, crossings, clocks, electrical and power;
-the mutant bar and the throughput goal stayed open on their pending rows; and the drop check, whose
-figures pass (VDD 1.78%, VSS 1.85%), failed only on the pending row of R9's drop, so the verdict was
-`SIGNOFF FAIL`. That row is now removed; run alone on the same layout without it, the drop check passed
-with the same figures, so every failure of R10 is on the pending list. The earlier whole runs are in runs/signoff_first.rst (R7) and runs/signoff_r9.rst (R9, ended
-by the session's time without a verdict).
+The block reaches GDS at full size on the frozen outline (run R11), routes clean on M2 to M7, and meets
+setup and hold in sign-off at SS, TT and FF in both modes. The whole sign-off run on R11
+(runs/signoff_r11.rst) ended `SIGNOFF OPEN`: 26 checks passed, among them slack, gatesim, DRC, LVS,
+routing, crossings, clocks, electrical, power and the drop, and the two that failed, the mutant bar over
+all modules and the throughput goal, are on the pending list. The block is therefore not signed off. The
+earlier whole runs are in runs/signoff_first.rst (R7), runs/signoff_r9.rst (R9, ended by the session's
+time without a verdict) and runs/signoff_r10.rst (R10, the frozen RTL, whose reset fault R11 fixes).
 
 Open items stand in signoff/pending, each with its figure:
 
@@ -105,13 +107,13 @@ Open items stand in signoff/pending, each with its figure:
   of terms keep above 1.0 (runs/throughput.rst);
 - the mutant bar over all modules (25 of 30 against 26), where the survivors change only the clock gating
   or timing, or need a lane sum that the ports cannot steer (runs/mutants.rst);
-- the logic cell count, about twice the plan's 50,000 (runs/sizing.rst);
-- the four-state reset simulation of the netlist, which fails when both resets are released together at
-  their minimum lengths: the core leaves reset before the register port's clk_reg side has taken its own,
-  and samples that side's unreset request (design review C1, whose fix changes the RTL).
+- the logic cell count, about twice the plan's 50,000 (runs/sizing.rst).
+
+tb/pending lists the bench's own misses: the mutant survivors, the clock gating that no port shows, the
+lane sums above 2^32 that no run reaches, and a kill that rests on cycle timing.
 
 The project's own checks (scripts/checks.mk) measure what the sign-off command does not: the scan shift
 through every chain, a four-state reset simulation in the simulator on the RTL and on the routed netlist,
 the SLVT share, utilization, clock skew and insertion delay with the clock-pin slew, and idle power
 against full load. `make checks` runs them on the routed block, and `make signoff` runs them after the
-sign-off command.
+sign-off command. On R11 all seven pass (runs/signoff_r11.rst).

@@ -107,10 +107,11 @@ Open items stand in signoff/pending, each with its figure:
   of terms keep above 1.0 (runs/throughput.rst);
 - the mutant bar over all modules (25 of 30 against 26), where the survivors change only the clock gating
   or timing, or need a lane sum that the ports cannot steer (runs/mutants.rst);
-- the logic cell count, about twice the plan's 50,000 (runs/sizing.rst).
-
-tb/pending lists the bench's own misses: the mutant survivors, the clock gating that no port shows, the
-lane sums above 2^32 that no run reaches, and a kill that rests on cycle timing.
+- the logic cell count, about twice the plan's 50,000 (runs/sizing.rst);
+- the bench's own misses (rows bench_*): the clock gating that no port shows, the lane sums above 2^32
+  that no run reaches, and a mutant kill that rests on cycle timing. The sign-off command takes one list
+  of open items and stops when a second stands beside it, so these stand in signoff/pending and not in a
+  list of the bench's own.
 
 The project's own checks (scripts/checks.mk) measure what the sign-off command does not: the scan shift
 through every chain, a four-state reset simulation in the simulator on the RTL and on the routed netlist,

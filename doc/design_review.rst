@@ -1,9 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a
-second time by reading the plan against the requirements; the last table holds a fault of the plan that
-the first whole sign-off run found. Each row gives the failing case, its severity,
+The plan was reviewed before design work with only the requirements and the plan at hand, and a
+second time by reading the plan against the requirements; a later table holds a fault of the plan that
+the first whole sign-off run found, and the last one the faults that the project's own checks and bench
+found in the RTL. Each row gives the failing case, its severity,
 the fix now in the specification, and the test or run that covers it. Results of those tests are in the
 README and under runs/.
 
@@ -111,6 +112,13 @@ Found by the project's own checks
          clk_reg side has taken its reset (F1), and            the request only once the clk_reg side has  and both resets at the minimum
          samples that side's unreset request; a                taken the core reset, at most three         lengths
          random start may serve a phantom access               clk_reg cycles after rst_n falls
+   C2    when the last update of a stripe runs       serious   the dose pipeline reports busy while any    bench run tables (case reload,
+         alone in the drain, no unit reported busy             of its stages or its output holds an        phase b, a stripe that ends
+         from the read of its lane sums to its new             update, so the root gate stays open until   with shots of no neighbors)
+         dose, and the root gate closed as the word            the word is in the output buffer, whose
+         reached the output buffer: the word stayed            own busy term then holds it open
+         there with the clock stopped, or was
+         offered twice
    ====  ==========================================  ========  ==========================================  ==============================
 
 The RTL's four-state simulation passed C1 before the fix, since its statements take an unknown condition
@@ -121,4 +129,11 @@ clk_reg cycles after assertion, and any clk flop that sampled a report from that
 would itself turn unknown. The count is the clk side's own state and is known from its reset on. With
 the fix, the four-state simulation of the synthesized netlist and of run R11's routed netlist passes
 (runs/signoff_r11.rst).
+
+C2 broke the interface specification's "Clock gating" section, which keeps the gate open while the engine
+has work it can do. The update tracker frees a tag when the lanes' sums are read, and the new dose appears
+six cycles later; the gate's busy term, registered and held four cycles, closed it in between when nothing
+else was busy. In the earlier cases a bypass entry or an output word was always waiting at that point. A
+stripe written to drive one lane's sum past 2^32 (runs/mutants.rst) ended with shots that have no
+neighbors, so that its last update ran alone; it fails on the RTL of 2738c15 and passes with the fix.
 

@@ -398,8 +398,10 @@ clk enters through the south row's gap. The root gate in ``clock_control`` drive
 holds the whole engine and every macro's clock pin. The ungated branch holds the input skid buffer, the
 register port's clk side, the reset synchronizers and the gate's enable flop. The enable is high while
 the synchronized core reset is asserted, so every gated flop sees reset edges; otherwise it follows the
-wake and busy terms of the interface specification's "Clock gating" section, held four cycles. Synthesis
-adds enable gates inside the gated branch. Every gate's test enable is scan_en, so shift clocks every
+wake and busy terms of the interface specification's "Clock gating" section, held four cycles. Busy is
+the OR of every unit that holds work, the dose pipeline among them, which holds an update for six cycles
+after the tracker has freed its tag at the read of the lane sums (design review C2). Synthesis adds
+enable gates inside the gated branch. Every gate's test enable is scan_en, so shift clocks every
 flop. The tree balances the gated and ungated branches and the macro clock pins against the flops; each
 macro gets a buffer of its own beside its clock pin. clk_reg has its own small tree.
 

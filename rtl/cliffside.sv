@@ -227,7 +227,7 @@ module cliffside
   logic record_valid;
   logic [2:0] record_targets;
   logic [SLOT_BITS-1:0] record_run_age;
-  logic [5:0] unit_busy;
+  logic [6:0] unit_busy;
 
   shot_ingest u_shot_ingest (
     .gclk(gclk),
@@ -661,7 +661,8 @@ module cliffside
     .out_tag(result_tag),
     .out_dose(result_dose),
     .out_temperature(result_temperature),
-    .out_converged(result_converged)
+    .out_converged(result_converged),
+    .busy(unit_busy[6])
   );
 
   // output

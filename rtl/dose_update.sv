@@ -23,7 +23,8 @@ module dose_update
   output logic [TAG_BITS-1:0] out_tag,
   output logic [11:0] out_dose,
   output logic [7:0] out_temperature,
-  output logic out_converged
+  output logic out_converged,
+  output logic busy
 );
 
   localparam int STAGES = 5;
@@ -59,6 +60,9 @@ module dose_update
       out_tag <= stage_tag[STAGES];
     end
   end
+
+  // the tracker frees a tag when its sums are read, so the pipeline keeps the gate open on its own
+  assign busy = (|stage_valid) || out_valid;
 
   // input registers
   logic [LANES-1:0][SUM_BITS-1:0] lane_sum;

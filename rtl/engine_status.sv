@@ -6,7 +6,7 @@ module engine_status (
   input  logic input_waiting,
   input  logic shot_entered,
   input  logic shot_emitted,
-  input  logic [5:0] unit_busy,
+  input  logic [6:0] unit_busy,
   output logic busy,
   output logic engine_idle
 );

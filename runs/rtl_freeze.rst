@@ -48,10 +48,10 @@ run of its layout checks (crossings, timing, power and drop) passed crossings an
 against 2.5% (doc/power_grid.rst). R9 is the same netlist with the denser grid that this called for; its
 figures are in the run table and in runs/signoff_r9.rst.
 
-Change after the freeze
------------------------
+Changes after the freeze
+------------------------
 
-One RTL change followed the freeze, for a fault that the four-state reset simulation of R10's routed
+Two RTL changes followed the freeze. The first was for a fault that the four-state reset simulation of R10's routed
 netlist found (design review C1, found by the project's own checks): released together at their minimum
 lengths, the core left reset before the register port's clk_reg side had taken the core reset, and
 sampled that side's request from before it. From commit 2738c15 the clk side holds its request
@@ -72,3 +72,24 @@ synchronizer clear for 64 clk cycles after the core reset ends. Synthesis of tha
 The seven flops of the count add little; synthesis of the whole netlist moved the count by 1,020 cells
 and the area by 97.0 um2. The outline stays: (18,786.2 + 13,342.6) / 62,052.5 = 51.8%, within the
 floorplan check's point of 52%. R11 is this RTL on the frozen outline.
+
+The second was for a fault that a bench stimulus found (design review C2): when the last update of a
+stripe ran alone in the drain, the root clock gate closed between the read of the update's lane sums and
+its new dose, and the output word stayed in the output buffer or was offered twice. From commit d0c51bc
+the dose pipeline reports busy while it holds an update. Synthesis of that RTL:
+
+.. table:: Synthesis of RTL d0c51bc (as above)
+
+   =============================================  ==============
+   figure                                         value
+   =============================================  ==============
+   logic cells                                    109,662
+   standard-cell area                             16,805.0 um2
+   flops given scan twins after the floorplan     26,854
+   standard-cell area with the scan flops         18,762.6 um2
+   macro area                                     13,342.6 um2
+   =============================================  ==============
+
+The change adds an OR of six valid bits; synthesis of the whole netlist moved the count by 374 cells and
+the area by 23.5 um2. The outline stays: (18,762.6 + 13,342.6) / 62,052.5 = 51.7%. R12 is this RTL on the
+frozen outline.

@@ -4,7 +4,7 @@ Run table
 One row a run and stage: setup at SS (func), hold at SS and FF, on estimated wires up to global routing
 and on extracted wires after detailed routing. Run records: runs/layout_to_gds.rst (interim netlist, R1
 to R5), runs/sizing.rst, runs/throughput.rst, runs/timing.rst, runs/signoff_first.rst, runs/rtl_freeze.rst
-runs/signoff_r9.rst, runs/signoff_r10.rst and runs/signoff_r11.rst.
+runs/signoff_r9.rst, runs/signoff_r10.rst, runs/signoff_r11.rst and runs/signoff_r12.rst.
 
 .. table::
 
@@ -41,6 +41,10 @@ runs/signoff_r9.rst, runs/signoff_r10.rst and runs/signoff_r11.rst.
    R11    2738c15      clock tree    met       0            0 / 0       --        --     122,820   20,222.5
    R11    2738c15      global route  met       0            0 / 0       0         --     125,214   20,365.9
    R11    2738c15      route         met       0            0 / 0       0         0      125,214   20,365.9
+   R12    d0c51bc      placement     met       0            0 / --      --        --     118,738   19,405.5
+   R12    d0c51bc      clock tree    met       0            0 / 0       --        --     123,089   20,143.2
+   R12    d0c51bc      global route  met       0            0 / 0       0         --     125,464   20,278.2
+   R12    d0c51bc      route         met       0            0 / 0       0         0      125,464   20,278.2
    =====  ===========  ============  ========  ===========  ==========  ========  =====  ========  ===========
 
 The R1 to R5 rows are on copies of the RTL taken while it was being written, and judge the stages, not the
@@ -62,9 +66,17 @@ capacity, most around the north-east corner of the same macro and in the logic u
 one at the south-east corner of the west bin-index macros, with no overflow.
 After routing R10 has 267 ps of clk insertion at SS and 134 ps for clk_reg.
 
-R11 is the RTL of 2738c15, the one change after the freeze (design review C1, runs/rtl_freeze.rst), on
+R11 is the RTL of 2738c15, the first change after the freeze (design review C1, runs/rtl_freeze.rst), on
 R10's outline, grid and settings. Its placement missed setup by 46.7 ps with ideal clocks, inside the
 placed design's bar of 50 ps, where R10's met; the worst paths there were repaired after the tree. Its
 global route has 27 edges over the adjusted capacity and no overflow. After routing R11 has 295 ps of clk
 insertion at SS and 116 ps for clk_reg; the worst hold slack on the routed wires in the flow's own timing
 is 8.5 ps. Synthesis through the GDS took about 20 minutes at eight threads.
+
+R12 is the RTL of d0c51bc, the second change after the freeze (design review C2, runs/rtl_freeze.rst),
+on R11's outline, grid and settings. Its placement met setup with ideal clocks; after scan stitching and
+the design repairs, and before the tree, the worst path was dose_update's convergence flag at -64.8 ps
+(R11: -71.5 ps on engine_status's count), which the repair after the tree closed. Its global route has 26
+edges over the adjusted capacity and no overflow. After routing R12 has 289 ps of clk insertion at SS and
+128 ps for clk_reg; the worst hold slack on the routed wires in the flow's own timing is 9.7 ps. Synthesis
+through the GDS, the views and the picture took 9 minutes at eight threads.

@@ -15,6 +15,8 @@ and 14 of them. The first draw on the committed RTL caught 23 and 10.
    case small/b on slot reuse, RTL 3be47cd      25 of 30    13 of 20    --
    case contrast with corner stripes, 3be47cd   25 of 30    14 of 20    18
    register port reset hold-off, RTL 2738c15    25 of 30    14 of 20    17
+   case reload with a lane-sum stripe, 2738c15  26 of 30    14 of 20    15
+   the same case, RTL d0c51bc (new draw)        25 of 30    14 of 20    16
    ===========================================  ==========  ==========  =======
 
 The twelfth run streams the case contrast, whose doses swing between updates (146 shots change dose at
@@ -26,43 +28,56 @@ search.
 Survivors
 ---------
 
-The last row is on RTL 2738c15, whose register port holds its request synchronizer clear after the core
-reset; it drew the same 50 mutants as the row before it and left the same survivors. The three rows
-before it are on the RTL whose reset synchronizers assert on clock edges; the draw of mutants
-follows the RTL, so the survivors are not all those of the earlier rows. With that RTL the reset
-synchronizer's mutant of the earlier draw is gone. The new phase b of case small (a stripe whose slots
-are taken again one window later, every word converged) caught bypass entry 3's hold bit inverted: the
-stuck entry held a first-update dose in every earlier case, and first-update doses only feed other first
-updates, so no port showed it; here it holds a second-update dose, and once its slot is reused the stale
-dose clears a later word's converged flag.
+The last row is on RTL d0c51bc, whose dose pipeline holds the root clock gate open (design review C2).
+The draw follows the RTL: the new busy term entered it as mutant 10 in place of a lane-sum bit of the dose
+update that the earlier draw held and output_hold caught, and every other mutant and verdict is that of
+the row before. So the stripe added to case reload gained one kill, and the RTL change took one back.
 
-By reading the RTL, the remaining survivors change nothing that the ports show. None of these judgements
-is a proof; the last four in the list below were judged by reading alone, with no probe.
+Case reload's phase b now ends with a stripe around one bin corner in which 17 shots of full area and
+dose, all in bank 2, are the only neighbors with a non-zero term, and fillers keep banks 0 and 1 granted
+in the same cycles, so the crossbar puts those 17 terms on lane 2 and the update's sum lands just over
+2^32. Run tables then catches bit 32 of lane 2's accumulator for tag 2 stuck at 0 (mutant 0), which the
+earlier judgement held out of the ports' reach; a probe outside the tree counted 20 updates of tag 2 that
+added on lane 2 past 2^32. The stripe ends with fillers, so that its last update runs alone in the
+drain; on RTL 2738c15 run tables then fails with an output word offered twice, which was fault C2.
 
-- Clock gating only: busy or wake stuck at 1 (three mutants), the root gate's test enable inverted, the
-  gate's hold count reset value. The interface specification makes gating visible only as power.
-- Bit 32 of lane 2's accumulator for tag 2: one update would need 17 or more near-maximal terms in lane 2
-  alone, crossing 2^32 before its last term, which the ports cannot steer.
-- A write-back candidate chosen twice (the same word written twice, well inside the entry's hold), a last
-  term that waits on a blocked bank, a bypass entry freed a cycle late (timing only), the search delay
-  not reset (its two stages are flushed with zeros during the 16-cycle reset, while the gate is open), and
-  lane 3's table word reloaded every cycle (the word is used only after a table read, and the macro holds
-  its output between reads).
+By reading the RTL, the five survivors of the draw over all modules change only the root clock gate's
+enable, which the interface specification makes visible only as power. None of these judgements is a
+proof.
 
-The eight stripes at the end of case contrast catch an arbiter head's dependency never cleared for the
-last head slot of a full row (mutant 94 of the draw): each stripe fills every row around a corner between
-an even and an odd bin column, so that in the drain after each update wave a dependent term waits in that
-slot behind a full bank queue when its producer turns ready, and the engine hangs. The earlier cases
-triggered it too, but a later update freed the tag each time. The kill rests on cycle timing and is to be
-checked again after any change to the arbiter or the search.
+- Busy or wake stuck at 1 (mutants 10 and 12 of the all-module draw, 98 of the control draw), the
+  root gate's test enable inverted (19), and the gate's hold count losing its odd values (20), which
+  shortens the hold from four cycles to two while busy has no gap that long.
+- The search's busy term without its pipeline (1): a target in the search always holds a tag, and the
+  update tracker reports busy while any tag is in use.
+
+The control survivors beyond 98 are those of the earlier rows: a write-back candidate chosen twice (the
+same word written twice, well inside the entry's hold), a last term that waits on a blocked bank, a bypass
+entry freed a cycle late (timing only), the search delay not reset (its two stages are flushed with zeros
+during the 16-cycle reset, while the gate is open), and lane 3's table word reloaded every cycle (the word
+is used only after a table read, and the macro holds its output between reads). These were judged by
+reading alone, with no probe.
+
+Two kills rest on cycle timing in the arbiter and the crossbar and are to be checked again after any
+change to the arbiter, the search, the tags or the crossbar: mutant 0 above, and an arbiter head's
+dependency never cleared for the last head slot of a full row (mutant 94 of the draw on RTL 3be47cd),
+which the eight stripes at the end of case contrast catch. Each of those stripes fills every row around a
+corner between an even and an odd bin column, so that in the drain after each update wave a dependent term
+waits in that slot behind a full bank queue when its producer turns ready, and the engine hangs.
+
+The stripe's drain shows the loss of the dose pipeline's whole busy term, but not of either of its two
+parts: with the stage bits or the output bit alone tied to 0, run tables still passes (a probe on copies
+of the RTL outside the tree), because the gate's four-cycle hold bridges the gap that either part alone
+leaves (five cycles without the stage bits, one without the output bit). No run shows how close the
+first of these comes to closing the gate.
 
 A monitor of the root gate's output clock in the bench, checking the interface specification's
 "Clock gating" section (the gate runs within five edges of a known term and stops five edges after the
-last), caught mutants 11, 19, 20 and 98 (wake and busy stuck at 1, the test enable inverted, the hold-off
-shortened) in a mutant run with it in the tree: 28 of 30 and 15 of 20. It is not kept. The bench may not
-reach inside the design (the design check fails it), and the netlists that gate-level simulation builds
-do not keep the gate's instance name, so those builds stop. Gating stays visible only as power, and
-those four mutants stay survivors.
+last), caught the wake, busy, test-enable and hold-off mutants of the draw on RTL 3be47cd in a mutant run
+with it in the tree: 28 of 30 and 15 of 20. It is not kept. The bench may not reach inside the design
+(the design check fails it), and the netlists that gate-level simulation builds do not keep the gate's
+instance name, so those builds stop. Gating stays visible only as power, and those mutants stay
+survivors.
 
 The control bar (14 of 20) is met; the bar over all modules (26 of 30) is one short, and the survivors
 above are judged out of the ports' reach. The mutant check stays in signoff/pending.

@@ -135,5 +135,6 @@ has work it can do. The update tracker frees a tag when the lanes' sums are read
 six cycles later; the gate's busy term, registered and held four cycles, closed it in between when nothing
 else was busy. In the earlier cases a bypass entry or an output word was always waiting at that point. A
 stripe written to drive one lane's sum past 2^32 (runs/mutants.rst) ended with shots that have no
-neighbors, so that its last update ran alone; it fails on the RTL of 2738c15 and passes with the fix.
+neighbors, so that its last update ran alone; it fails on the RTL of 2738c15 and passes with the fix,
+in the bench and in the gate-level simulation of run R12's netlists (runs/signoff_r12.rst).
 

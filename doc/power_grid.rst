@@ -55,7 +55,7 @@ Static drop
 -----------
 
 The limit is 2.5% of the 0.7 V supply on each rail, with each 256x32 macro counted at 2 mW, each 256x64 at
-3 mW and each 256x128 at 5 mW; sign-off puts the block's power in the workload at 196 mW (runs R8 and R9) and 197 mW (R10 and R11).
+3 mW and each 256x128 at 5 mW; sign-off puts the block's power in the workload at 196 mW (runs R8 and R9), 197 mW (R10 and R11) and 195 mW (R12).
 
 .. table:: Worst static drop in sign-off
 
@@ -66,6 +66,7 @@ The limit is 2.5% of the 0.7 V supply on each rail, with each 256x32 macro count
    R9    M7 every 1.92 um, M6 every 3.84 um a net    2.46% (17.2 mV)     2.65% (18.5 mV)
    R10   as R9, M6 every 2.56 um, M5 0.408 um wide   1.78% (12.5 mV)     1.85% (12.9 mV)
    R11   as R10 (RTL 2738c15, placed anew)           1.86% (13.0 mV)     1.90% (13.3 mV)
+   R12   as R10 (RTL d0c51bc, placed anew)           1.79% (12.5 mV)     1.88% (13.2 mV)
    ====  ==========================================  ==================  ==================
 
 In R8 the worst points lay near the middle of the die (162, 117 um for VDD), as they must where current
@@ -105,3 +106,7 @@ on VSS).
 R11 is the RTL of commit 2738c15 placed and routed anew on R10's grid. Sign-off measured 1.86% on VDD and
 1.90% on VSS, within the limit by 0.64 and 0.60 points; both worst points again lie beside the clock
 tree's buffers near the die's middle (157.7, 112.6 um on VDD and 157.7, 112.3 um on VSS).
+
+R12 is the RTL of commit d0c51bc placed and routed anew on the same grid. Sign-off measured 1.79% on VDD
+and 1.88% on VSS, within the limit by 0.71 and 0.62 points, with both worst points at clock-tree buffers
+near the die's middle (147.9, 114.2 um on VDD and 142.4, 106.9 um on VSS).

@@ -11,30 +11,30 @@ to M7, at 1.0 GHz, with six kernel lanes and 24 SRAM macros.
 ![Routed layout](doc/images/layout.png)
 
 **The block is not signed off.** The table gives the targets of the requirements against the measured
-results. Each figure names the run that made it (runs/). R11 is the last RTL (2738c15, one change after
-the freeze) on the frozen outline with the final power grid.
+results. Each figure names the run that made it (runs/). R12 is the last RTL (d0c51bc, the second change
+after the freeze) on the frozen outline with the final power grid.
 
 | target (requirements) | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, no negative slack | slack check passed; +34.0 ps worst setup (func, SS) | R11, sign-off |
-| hold at SS and FF, both modes | no negative slack | slack check passed; +7.5 ps worst hold (func, FF), +9.8 ps in shift, +28.6 ps at SS | R11, sign-off |
-| placed design | worst slack no worse than -50 ps | -46.7 ps at SS after global placement, ideal clocks; the placement check passed | R11 placement, sign-off |
-| static IR drop, each rail | at most 2.5% | VDD 1.86% (13.0 mV), VSS 1.90% (13.3 mV); R9 had 2.65% on VSS (doc/power_grid.rst) | R11, sign-off |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, no negative slack | slack check passed; +51.9 ps worst setup (func, SS) | R12, sign-off |
+| hold at SS and FF, both modes | no negative slack | slack check passed; +9.1 ps worst hold (FF, func and shift), +30.3 ps at SS | R12, sign-off |
+| placed design | worst slack no worse than -50 ps | met at SS after global placement, ideal clocks; the placement check passed | R12 placement, sign-off |
+| static IR drop, each rail | at most 2.5% | VDD 1.79% (12.5 mV), VSS 1.88% (13.2 mV); R9 had 2.65% on VSS (doc/power_grid.rst) | R12, sign-off |
 | throughput figure: cycles per shot x lanes / (3 x terms per update) | at most 1.0 | 1.014 (13.20 cycles a shot, 26.03 terms an update, 6 lanes) | bench workload |
 | terms per update in the workload | at least 24 | 26.03 | bench workload |
 | dose loop, last term's dose read to new dose visible | at most 12 cycles | 12 cycles on every update (RTL assertion) | bench, built with assertions |
-| logic cells at synthesis | about 50,000 planned, 100,000 ceiling in the limits | 110,036 (125,214 cells routed); the size check passes | synthesis of 2738c15, R11 |
-| SLVT share of standard-cell instances | at most 35% | 9.02% | R11, own check |
-| idle standard-cell power against full load | at most 15% | 1.06% (0.707 mW idle against 66.66 mW in the workload, standard cells at TT) | R11 routed netlist with extracted wires, own check |
-| outline | about 3:2, 52% at RTL freeze | die 306.720 x 209.520 um (64,264 um2, 1.46:1), core 302.400 x 205.200 um; 51.9% with scan flops from synthesis at the freeze (51.8% for 2738c15), 54.75% routed | RTL freeze, R11 |
-| clock tree, func at SS | (reported) | clk 237.0 to 342.6 ps insertion, 105.6 ps skew; clk_reg 105.1 to 127.2 ps, 22.0 ps | R11, own check |
-| pin edges | shot in west, shot out east, register port south | as required | R11, floorplan check |
-| layers | signals M2 to M7, nothing above M7 | nothing above M7 in the platform, the routed DEF or the GDS | R11, stack check |
-| router DRC, antennas | none | 0 router violations, 0 antenna violations; sign-off DRC passed | R11 |
-| scan | every chain shifts | 16 chains, 26,854 flops, all shift | R11, own check |
-| reset | no control output unknown after reset | none on the RTL, the synthesized netlist or the routed netlist (R10's netlist failed: design review C1, fixed in 2738c15) | R11, own four-state check |
-| mutants | 26 of 30 and 14 of 20 | 25 of 30 and 14 of 20 | R11, sign-off |
-| coverage | 90% lines and branches | passed | R11, sign-off |
+| logic cells at synthesis | about 50,000 planned, 100,000 ceiling in the limits | 109,662 (125,464 cells routed); the size check passes | synthesis of d0c51bc, R12 |
+| SLVT share of standard-cell instances | at most 35% | 8.86% | R12, own check |
+| idle standard-cell power against full load | at most 15% | 1.05% (0.681 mW idle against 64.74 mW in the workload, standard cells at TT) | R12 routed netlist with extracted wires, own check |
+| outline | about 3:2, 52% at RTL freeze | die 306.720 x 209.520 um (64,264 um2, 1.46:1), core 302.400 x 205.200 um; 51.9% with scan flops from synthesis at the freeze (51.7% for d0c51bc), 54.61% routed | RTL freeze, R12 |
+| clock tree, func at SS | (reported) | clk 222.5 to 339.9 ps insertion, 117.3 ps skew; clk_reg 116.3 to 139.4 ps, 23.1 ps | R12, own check |
+| pin edges | shot in west, shot out east, register port south | as required | R12, floorplan check |
+| layers | signals M2 to M7, nothing above M7 | nothing above M7 in the platform, the routed DEF or the GDS | R12, stack check |
+| router DRC, antennas | none | 0 router violations, 0 antenna violations; sign-off DRC passed | R12 |
+| scan | every chain shifts | 16 chains, 26,854 flops, all shift | R12, own check |
+| reset | no control output unknown after reset | none on the RTL, the synthesized netlist or the routed netlist (R10's netlist failed: design review C1, fixed in 2738c15) | R12, own four-state check |
+| mutants | 26 of 30 and 14 of 20 | 25 of 30 and 14 of 20 | R12, sign-off |
+| coverage | 90% lines and branches | passed | R12, sign-off |
 
 ## Documents
 
@@ -88,28 +88,33 @@ for pictures, KLayout for the GDS, Verilator for the bench, and the ASAP7 kit un
 RTL freeze is declared (runs/rtl_freeze.rst) at commit 3be47cd, whose synthesis gave 111,056 logic
 cells, 16,925.5 um2 of standard cells (18,882.7 um2 with the scan flops) and 13,342.6 um2 of macros; the
 outline that 52% gives at 3:2 (core 302.400 x 205.200 um, die 306.720 x 209.520 um, 64,264 um2) is fixed
-in flow/config.mk. One RTL change followed the freeze, for a fault that the four-state reset simulation
-of the routed netlist found (design review C1): from commit 2738c15 the register port's clk side takes no
-request until 64 clk cycles after the core reset. Its synthesis gives 110,036 logic cells and 18,786.2 um2
-with the scan flops, 51.8% of the frozen core with the macros.
+in flow/config.mk. Two RTL changes followed the freeze, each for a fault that a check found. From commit
+2738c15 the register port's clk side takes no request until 64 clk cycles after the core reset, for a
+fault that the four-state reset simulation of the routed netlist found (design review C1). From commit
+d0c51bc the dose pipeline holds the root clock gate open while it holds an update, for a fault that a
+new bench stripe found, in which the gate closed before the last update of a drain had left its word
+(design review C2). Synthesis of d0c51bc gives 109,662 logic cells and 18,762.6 um2 with the scan flops,
+51.7% of the frozen core with the macros.
 
-The block reaches GDS at full size on the frozen outline (run R11), routes clean on M2 to M7, and meets
-setup and hold in sign-off at SS, TT and FF in both modes. The whole sign-off run on R11
-(runs/signoff_r11.rst) ended `SIGNOFF OPEN`: 26 checks passed, among them slack, gatesim, DRC, LVS,
+The block reaches GDS at full size on the frozen outline (run R12), routes clean on M2 to M7, and meets
+setup and hold in sign-off at SS, TT and FF in both modes. The whole sign-off run on R12
+(runs/signoff_r12.rst) ended `SIGNOFF OPEN`: 26 checks passed, among them slack, gatesim, DRC, LVS,
 routing, crossings, clocks, electrical, power and the drop, and the two that failed, the mutant bar over
 all modules and the throughput goal, are on the pending list. The block is therefore not signed off. The
 earlier whole runs are in runs/signoff_first.rst (R7), runs/signoff_r9.rst (R9, ended by the session's
-time without a verdict) and runs/signoff_r10.rst (R10, the frozen RTL, whose reset fault R11 fixes).
+time without a verdict), runs/signoff_r10.rst (R10, the frozen RTL, whose reset fault R11 fixes) and
+runs/signoff_r11.rst (R11, before the gate fault was found).
 
 Open items stand in signoff/pending, each with its figure:
 
 - the throughput goal (1.014 against 1.0), which the chain of dependent updates and banks that run short
   of terms keep above 1.0 (runs/throughput.rst);
-- the mutant bar over all modules (25 of 30 against 26), where the survivors change only the clock gating
-  or timing, or need a lane sum that the ports cannot steer (runs/mutants.rst);
+- the mutant bar over all modules (25 of 30 against 26), where all five survivors change only the root
+  clock gate's enable, which the ports show only as power (runs/mutants.rst);
 - the logic cell count, about twice the plan's 50,000 (runs/sizing.rst);
-- the bench's own misses (rows bench_*): the clock gating that no port shows, the lane sums above 2^32
-  that no run reaches, and a mutant kill that rests on cycle timing. The sign-off command takes one list
+- the bench's own misses (rows bench_*): the clock gating that no port shows, the lane sums above 2^33
+  that no run reaches, two mutant kills that rest on cycle timing, and the two parts of the dose
+  pipeline's busy term, which no run tells apart. The sign-off command takes one list
   of open items and stops when a second stands beside it, so these stand in signoff/pending and not in a
   list of the bench's own.
 
@@ -117,4 +122,4 @@ The project's own checks (scripts/checks.mk) measure what the sign-off command d
 through every chain, a four-state reset simulation in the simulator on the RTL and on the routed netlist,
 the SLVT share, utilization, clock skew and insertion delay with the clock-pin slew, and idle power
 against full load. `make checks` runs them on the routed block, and `make signoff` runs them after the
-sign-off command. On R11 all seven pass (runs/signoff_r11.rst).
+sign-off command. On R12 all seven pass (runs/signoff_r12.rst).

@@ -74,3 +74,8 @@ min = 24.0
 figure = "lane_cycles_per_term"
 value = "bench_cycles_per_shot * bench_lanes / (3.0 * bench_neighbors_per_shot)"
 max = 1.0
+
+# outline fixed at rtl freeze: 52% utilization at about 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 64264.0

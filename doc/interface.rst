@@ -157,6 +157,10 @@ Clock gating
 
 Most of the core runs on a gated branch of ``clk``. The gate is open while the core reset is asserted,
 while an input word waits, while the engine has work it can do, while an output word waits, and while a
-register access is pending. It closes after these have all been clear for four cycles, for example when
-the engine is idle, or when a stripe is open but no shot has arrived. Gating is not visible at the ports
-except as power.
+register access is pending. It closes once these have all been clear for four cycles, for example when
+the engine is idle, or when a stripe is open but no shot has arrived. Counted in clock edges, the gate
+passes exactly five rising edges of ``clk`` after the last edge at which one of these conditions holds,
+and none after that. A closed gate passes its first edge at the second rising edge of ``clk`` after an
+input word is taken, and within six rising edges of ``clk`` after the ``clk_reg`` edge that takes a
+register request, because the request first crosses a two-flop synchronizer. Gating is not visible at
+the ports except as power.

@@ -1,6 +1,6 @@
 include tools/checks.mk
 
-.PHONY: checks check-reset-sim check-reset-sim-netlist check-scan-shift check-slvt check-utilization check-clock-tree check-idle-power
+.PHONY: checks check-reset-sim check-reset-sim-netlist check-clock-gating check-scan-shift check-slvt check-utilization check-clock-tree check-idle-power
 
 CHECK_DIR := build/checks
 CHECK_THREADS ?= 2
@@ -10,7 +10,7 @@ CHECK_CELL_MODELS := $(CHECK_DIR)/models/cells.v
 CHECK_LEFS = $(CELL_LEFS) $(MACRO_LEFS)
 KIT_VERILOG_DIR ?= $(KIT_DIR)/verilog/stdcell
 
-checks: check-reset-sim check-reset-sim-netlist check-scan-shift check-slvt check-utilization check-clock-tree check-idle-power
+checks: check-reset-sim check-reset-sim-netlist check-clock-gating check-scan-shift check-slvt check-utilization check-clock-tree check-idle-power
 
 # cell models
 # the kit models one threshold, so a run-time copy names each cell in every threshold
@@ -33,6 +33,17 @@ check-reset-sim: $(CHECK_CELL_MODELS)
 # statements do
 check-reset-sim-netlist:
 	$(MAKE) check-reset-sim RESET_SIM_DESIGN=$(FINAL_DIR)/$(DESIGN_TOP).v RESET_SIM_NAME=reset-sim-netlist
+
+# root clock gate on the rtl, with the bench's own clock gate model
+# GATE_SIM_RTL names a folder that holds a copy of the rtl files
+GATE_SIM_RTL ?= rtl
+GATE_SIM_DIR = $(CHECK_DIR)/gate/$(notdir $(GATE_SIM_RTL))
+gate_sim_sources = $(patsubst rtl/%,$(GATE_SIM_RTL)/%,$(CHECK_RTL)) $(CHECK_MACRO_MODELS) tb/cell_models.sv tb/gate_tb.sv
+
+check-clock-gating:
+	python3 scripts/run_check.py --name clock-gating --limit 0 --timeout 600 --log $(GATE_SIM_DIR).log \
+	  --inputs $(gate_sim_sources) -- \
+	  $(call check_simulation,$(gate_sim_sources),gate_tb,$(GATE_SIM_DIR),+check_name=clock-gating)
 
 # threshold share
 # a DEF, or else a netlist

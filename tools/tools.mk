@@ -19,3 +19,6 @@ LAYOUT_HOOK := tools/layout.tcl
 STREAM_TOOL := klayout
 stream = $(STREAM_TOOL) -zz -r flow/stream.py -rd def=$(1) -rd tech=$(2) -rd lefs="$(3)" -rd gds="$(4)" -rd empty='$(5)' \
   -rd out=$(6) > $(7) 2>&1
+
+# logic cells and flops by unit
+include tools/sizing.mk

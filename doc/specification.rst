@@ -336,13 +336,71 @@ Output order
 The third update of shot ``t`` can finish before that of shot ``t - 1``. ``shot_emit`` holds finished
 words in a small buffer indexed by entry and sends them in entry order.
 
-Sizing
-^^^^^^
+Size
+^^^^
 
-``LANES`` is set in ``cliffside_pkg``. The locked throughput goal and the bank budget allow 4 to 6 lanes,
-because at 7 or 8 lanes eight single-port banks cannot serve 78 geometry accesses in the cycles that the
-lanes need. The first synthesis sets ``LANES`` within that range to bring the logic cell count nearest
-50,000.
+``LANES`` is 6, set in ``cliffside_pkg``. The locked throughput goal and the bank budget allow 4 to 6
+lanes, because at 7 or 8 lanes eight single-port banks cannot serve 78 geometry accesses in the cycles that
+the lanes need.
+
+The block holds 109,662 logic cells and 26,860 flops, about twice the 50,000 cells of the first estimate.
+Logic cells are all standard cells but the 24 macros, with the 1,923 clock gates and 17 tie cells
+included. The figures come from a hierarchical synthesis of RTL d0c51bc with the settings and constraints
+of the flat one, in which every module is kept and optimized across its borders (``make sizing``, defined
+under ``tools/``). Its netlist is the flat netlist grouped by unit, and its totals equal the flat count.
+Most of the logic holds or moves terms in flight: the arbiter's pair buffers and bank queues, the search's
+candidate pipeline, the crossbar's operand selection and the lanes' accumulators.
+
+.. table:: Logic cells and flops by unit (hierarchical synthesis of RTL d0c51bc)
+
+   ====================  ==============  ===============  ================================================================
+   unit                  cells           flops            what sets the size
+   ====================  ==============  ===============  ================================================================
+   bank_arbiter                  22,723            4,925  8 pair buffers (arrival, head and 6 waiting) of 22 terms x 17
+                                                          bits = 2,992 flops, 8 bank queues x 8 entries x 18 bits = 1,152
+                                                          flops and 16 tags x 24 bits of last-term state = 384 flops.
+                                                          Logic sorts 22 terms into 8 banks, two a bank a cycle, and
+                                                          grants up to 6 banks a cycle.
+   neighbor_search               13,066            2,334  Age, run, margin and producer arithmetic on 11-bit slots for the
+                                                          22 candidates of a pair of bin rows, in three registered stages
+                                                          (1,474 flops). The producer table of 16 epochs x 3 updates x
+                                                          4-bit tags (192 flops) is read for every candidate.
+   operand_crossbar              12,331            1,788  For each lane a 16-to-1 select of the 48-bit target geometry and
+                                                          8-to-1 selects of the 64-bit neighbor geometry and the 12-bit
+                                                          dose, with 6 lanes x 129 output bits = 774 flops. The address
+                                                          pipeline holds 12 stages (DOSE_OFFSET + 3) x 6 lanes x 11 bits =
+                                                          792 flops.
+   kernel_lane, one      5,137 to 5,176   1,144 to 1,147  16 tags x 34-bit sums = 544 flops and their 16-to-1 read. Two 7
+                                                          x 7 squares, 8 x 8 area, two 16 x 4 slope products, 16 x 16 area
+                                                          x K and 16 x 12 dose x c.
+   kernel_lane, all six          30,896            6,867  16 tags x 6 lanes x 34-bit sums = 3,264 flops.
+   dose_update                    5,803            1,033  Curve of 16 segments x 32 bits = 512 flops and its 16-to-1 read,
+                                                          6 lanes x 34-bit sums = 204 flops reduced to 37 bits, two 16 x 4
+                                                          slope products and 16 x 12 base x S.
+   window_store                   5,332            2,840  8 banks x (96 data + 16 address bits) = 896 flops, 8 banks x (64
+                                                          + 26) read bits = 720 flops and term rows held 9 cycles
+                                                          (DOSE_OFFSET) for 8 banks = 648 flops, with the bank port
+                                                          selects.
+   bin_index                      4,933            1,368  2 x 256 row valid bits = 512 flops and their 256-to-1 reads, 2 x
+                                                          128-bit write and read data = 512 flops, and read-modify-write
+                                                          of 11 slots x 11 bits with forwarding.
+   update_tracker                 3,975            2,203  16 tags x (64-bit target geometry + 26-bit dose word + 11-bit
+                                                          slot + 11-bit epoch) = 1,792 flops.
+   shot_emit                      2,515            1,055  8 entries x 96 bits of output fields = 768 flops and the output
+                                                          skid buffer.
+   dose_bypass                    2,478            1,230  24 entries x 51 bits = 1,224 flops, and 6 lanes x 24 slot and
+                                                          stage compares.
+   shot_ingest                    1,266              594  Slot allocation, run and gap detection, bin insert and removal.
+   reg_file                       1,024              227  Control, status, counters, table and curve access.
+   reg_port                         421              178  Holding registers and the crossing into clk.
+   input skid_buffer                417              189  Two-entry input buffer.
+   other units                      150               28  engine_status, clock_control, input_control and 3 reset_sync.
+   top level                      2,332                1  Gates on wires between units that optimization across the
+                                                          borders leaves outside every unit (1,121 of them inverters),
+                                                          and 17 tie cells.
+   total                        109,662           26,860  The flat synthesis of the same RTL gives 109,662 cells and
+                                                          26,860 flops.
+   ====================  ==============  ===============  ================================================================
 
 Floorplan
 ---------

@@ -74,10 +74,58 @@ first of these comes to closing the gate.
 A monitor of the root gate's output clock in the bench, checking the interface specification's
 "Clock gating" section (the gate runs within five edges of a known term and stops five edges after the
 last), caught the wake, busy, test-enable and hold-off mutants of the draw on RTL 3be47cd in a mutant run
-with it in the tree: 28 of 30 and 15 of 20. It is not kept. The bench may not reach inside the design
-(the design check fails it), and the netlists that gate-level simulation builds do not keep the gate's
-instance name, so those builds stop. Gating stays visible only as power, and those mutants stay
-survivors.
+with it in the tree: 28 of 30 and 15 of 20. It is not kept in the bench, which may not reach inside the
+design (the design check fails it), and the netlists that gate-level simulation builds do not keep the
+gate's instance name, so those builds stop.
+
+Verdicts of the command's proof
+-------------------------------
+
+The mutant check replaces a mutant when its proof shows that no output changes. In run R12 it listed all
+five survivors of the draw over all modules as ``survived``, and none of their proofs decided:
+
+.. table:: Proofs of the survivors (run R12, mutants/proofs)
+
+   ======  ================================================  =====================================================
+   mutant  change                                            proof log
+   ======  ================================================  =====================================================
+   1       the search's busy term without its pipeline       empty: run under a 20 s CPU limit, no verdict
+   10      the dose pipeline's stage bits stuck at 1          empty: run under a 20 s CPU limit, no verdict
+   12      the gate's wake term stuck at 1                   empty: run under a 20 s CPU limit, no verdict
+   19      the root gate's test enable inverted              "The network is combinational", "SATISFIABLE"
+   20      the hold count losing its odd values              empty: run under a 20 s CPU limit, no verdict
+   ======  ================================================  =====================================================
+
+The proofs of all 50 mutants of the run left empty logs, except that of mutant 19. Its network holds no
+register, so what the miter finds different is the gate cell's own SE pin, which the proof cuts out with
+the other instances and compares as an output. The mutant bar over all modules therefore stays in
+signoff/pending with a reason that starts with ``tool:``.
+
+The project's own check of the "Clock gating" section stands in (``make check-clock-gating``, part of
+``make checks``). It simulates the RTL with the SRAM and clock-gate models, watches the root gate's
+clock by its instance name, and compares every gated edge with the gate's conditions: the gate passes
+edges through reset, opens at the second edge after an input word is taken and within six after a
+register request, passes exactly five edges after the last condition, and stays closed in four idle
+windows of 2,000 cycles. On a copy of the RTL with each survivor's change made by hand it gave:
+
+.. table:: The gate check on copies of the RTL (build/gatecheck, logs in build/checks/gate)
+
+   =====================================================  =============================================
+   copy of the RTL                                        result
+   =====================================================  =============================================
+   committed RTL                                          pass, 0 misses
+   wake term stuck at 1 (mutant 12)                       fail, 4 misses: never closes
+   dose pipeline's stage bits stuck at 1 (mutant 10)      fail, 4 misses: never closes
+   root gate's test enable inverted (mutant 19)           fail, 39,972 misses: edges pass with the
+                                                          gate's conditions clear
+   hold count's decrement without bit 0 (mutant 20)       fail, 15 misses: closes three edges early
+   search busy without its pipeline term (mutant 1)       pass, 0 misses
+   =====================================================  =============================================
+
+So the check catches four of the five. Mutant 1 survives it too: a target in the search always holds a
+tag, and the update tracker keeps the gate open while any tag is in use, so the search's pipeline term
+never alone holds the gate open in this run, nor, by reading the RTL, in any other. These copies were made by hand and are not the command's mutants, and the judgement on mutant 1 is not
+a proof.
 
 The control bar (14 of 20) is met; the bar over all modules (26 of 30) is one short, and the survivors
 above are judged out of the ports' reach. The mutant check stays in signoff/pending.

@@ -57,5 +57,8 @@ undrawn = sorted(name for name in placed - drawn if not (empty and empty.fullmat
 if undrawn:
     fail(f"no drawing for {len(undrawn)} cells, such as {', '.join(undrawn[:5])}")
 
-layout.write(settings["out"])
+# no dates in the library header, so that a rebuild gives the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(settings["out"], options)
 print(f"stream: {settings['out']} with {len(drawn)} drawn cells and {len(placed - drawn)} abstracts, top cell {top.name}")

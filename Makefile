@@ -169,13 +169,18 @@ clean-flow:
 # tests
 # make test is the project's test command: the model, the generated cases, the bench through sign-off, the
 # flow through global placement with its checks, equivalence of that netlist, and the early sign-off
+# The steps run side by side, each to its own log in build/test. The sign-off checks of the RTL start beside
+# the flow, and the steps on the stitched design once it is built. The platform is made first so that no two
+# steps build it at once. Threads are pinned to at most 14 at a time: the flow 6, each sign-off run 4 and
+# equivalence 4, with the floorplan check, whose stages use the flow's 6, after equivalence.
 SIGNOFF_CONFIG := signoff/cliffside.toml
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: test model-test check-cases cases signoff-ci signoff-early signoff power-sources
 
 test:
-	python3 scripts/run_steps.py --keep-going model-test check-cases ci-place signoff-ci equiv-placed signoff-early check-floorplan
+	python3 scripts/run_steps.py --keep-going --first platform --built $(FLOW_DIR)/stitch.odb THREADS=6 EQUIV_THREADS=4 \
+	  model-test check-cases ci-place signoff-ci signoff-early:ci-place equiv-placed:ci-place check-floorplan:equiv-placed
 
 model-test:
 	python3 -m unittest model/test_model.py

@@ -124,17 +124,57 @@ $(FINAL_DIR)/$(DESIGN_TOP).gds: $(FINAL_DIR)/$(DESIGN_TOP).def flow/stream.py $(
 	  || (tail -20 $(FLOW_DIR)/logs/stream.log; exit 1)
 	@grep '^stream: ' $(FLOW_DIR)/logs/stream.log
 
-# block views for the chip: an abstract LEF and a Liberty timing view a corner, each corner in a session of
-# its own, from constraints without the driving cells, which the views would count into every arc
-views: $(foreach corner,$(TIMING_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib)
+# block views for the chip, all in VIEW_DIR
+# the GDS, the hand-off netlist and the abstract LEF, which must hold nothing above M7, and at each corner a
+# Liberty timing view, the parasitics and the constraints of each mode (cliffside_func_SS.sdc and so on)
+views: gds $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),.gds .v .lef) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib $(VIEW_DIR)/$(DESIGN_TOP)_$(corner).spef \
+    $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).sdc))
+	python3 scripts/check_stack.py $(VIEW_DIR)/$(DESIGN_TOP).lef
 
+$(VIEW_DIR)/$(DESIGN_TOP).gds: $(FINAL_DIR)/$(DESIGN_TOP).gds
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/$(DESIGN_TOP).v $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).spef): \
+  $(VIEW_DIR)/%: $(FINAL_DIR)/$(DESIGN_TOP).def
+	@mkdir -p $(VIEW_DIR)
+	cp $(FINAL_DIR)/$* $@
+
+# the timing views are written one corner a session, from constraints without the driving cells, which the
+# views would count into every arc
 $(VIEW_DIR)/views.sdc: $(FUNC_SDC)
 	@mkdir -p $(VIEW_DIR)
 	grep -v '^set_driving_cell' $< > $@
 
+$(VIEW_DIR)/$(DESIGN_TOP).lef: $(FINAL_DIR)/$(DESIGN_TOP).def flow/views.tcl flow/libraries.tcl
+	@mkdir -p $(VIEW_DIR)
+	STAGE_INPUT=$(FLOW_DIR)/route.odb STAGE_CORNERS=$(firstword $(VIEW_CORNERS)) VIEW_LEF=$@ \
+	  $(call run_stage,flow/views.tcl,$(FLOW_DIR)/logs/views_lef.log) || (tail -20 $(FLOW_DIR)/logs/views_lef.log; exit 1)
+
 $(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(FINAL_DIR)/$(DESIGN_TOP).def $(VIEW_DIR)/views.sdc flow/views.tcl flow/libraries.tcl
-	STAGE_INPUT=$(FLOW_DIR)/route.odb STAGE_CORNERS=$* VIEW_SDC=$(VIEW_DIR)/views.sdc \
+	STAGE_INPUT=$(FLOW_DIR)/route.odb STAGE_CORNERS=$* VIEW_SDC=$(VIEW_DIR)/views.sdc VIEW_LIB=$@ \
 	  $(call run_stage,flow/views.tcl,$(FLOW_DIR)/logs/views_$*.log) || (tail -20 $(FLOW_DIR)/logs/views_$*.log; exit 1)
+	@grep -h '^views: ' $(FLOW_DIR)/logs/views_$*.log
+
+# hand-off constraints of a mode at a corner
+# the first session turns the mode's port budgets into plain delays against the clock ports, from the routed
+# tree, and records the port times that the budgets give. The second reads the result alone, and fails on a
+# port without a delay or with other times
+define handoff_sdc
+$(VIEW_DIR)/$(DESIGN_TOP)_$(1)_$(2).sdc: constraints/$(1).sdc $(FINAL_DIR)/$(DESIGN_TOP).def flow/handoff_sdc.tcl flow/libraries.tcl
+	@mkdir -p $(VIEW_DIR) $(REPORT_DIR)
+	STAGE_INPUT=$(FLOW_DIR)/route.odb STAGE_CORNERS=$(2) HANDOFF_MODE_SDC=$$< HANDOFF_SDC=$$@ \
+	  HANDOFF_TIMES=$(REPORT_DIR)/handoff_$(1)_$(2).times HANDOFF_STEP=write \
+	  $$(call run_stage,flow/handoff_sdc.tcl,$(FLOW_DIR)/logs/handoff_$(1)_$(2).log) \
+	  || (tail -20 $(FLOW_DIR)/logs/handoff_$(1)_$(2).log; exit 1)
+	STAGE_INPUT=$(FLOW_DIR)/route.odb STAGE_CORNERS=$(2) HANDOFF_MODE_SDC=$$< HANDOFF_SDC=$$@ \
+	  HANDOFF_TIMES=$(REPORT_DIR)/handoff_$(1)_$(2).times HANDOFF_STEP=check \
+	  $$(call run_stage,flow/handoff_sdc.tcl,$(FLOW_DIR)/logs/handoff_check_$(1)_$(2).log) \
+	  || (tail -20 $(FLOW_DIR)/logs/handoff_check_$(1)_$(2).log; exit 1)
+	@grep -h '^handoff: ' $(FLOW_DIR)/logs/handoff_check_$(1)_$(2).log
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
 
 # layout picture of the routed block
 picture: doc/images/layout.png
@@ -204,7 +244,8 @@ power-sources: $(FINAL_DIR)/$(DESIGN_TOP).def
 	python3 scripts/power_sources.py --def $< --out signoff/power_sources.toml
 
 # the whole sign-off of the routed block, then the project's own checks
-signoff: $(FINAL_DIR)/$(DESIGN_TOP).def $(FINAL_DIR)/$(DESIGN_TOP).gds
+# the views are built first, so that the committed ones are compared with fresh builds
+signoff: $(FINAL_DIR)/$(DESIGN_TOP).def $(FINAL_DIR)/$(DESIGN_TOP).gds views
 	signoff run $(SIGNOFF_CONFIG) -j 3 || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $${status:-0}

@@ -89,6 +89,9 @@ FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(v
 # hand-off
 FINAL_DIR := build/flow/final
 VIEW_DIR := build/flow/views
+# corners and modes of the timing views, SPEF and constraints that the chip is given
+export VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
 CELL_GDS := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 # the kit draws no SRAM macro
 EMPTY_CELLS := fakeram.*

@@ -16,11 +16,14 @@ write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL)] $out/$t
 write_verilog $out/${top}_physical.v
 
 # parasitics by corner
-# the kit has one set of extraction rules, so both corners get the same wires
+# the kit has one set of extraction rules, so every corner gets the same wires. The hand-off corners include
+# the typical one, which this session does not time
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+foreach corner $::env(VIEW_CORNERS) {
+  write_spef $out/${top}_$corner.spef
+}
 foreach scene [sta::scenes] {
   set corner [$scene name]
-  write_spef $out/${top}_$corner.spef
   read_spef -corner $corner $out/${top}_$corner.spef
 }
 

@@ -19,7 +19,37 @@ def above_top(layer):
     return layer.lower() == "pad"
 
 
+def check_abstract(text):
+    """pins and obstructions of a block's abstract, layer by layer"""
+    faults = []
+    macros = re.findall(r"^\s*MACRO\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.MULTILINE | re.DOTALL)
+    if not macros:
+        return ["no MACRO in the abstract"]
+    for name, body in macros:
+        shapes = 0
+        layer = None
+        for line in body.splitlines():
+            words = line.replace(";", " ; ").split()
+            if not words:
+                continue
+            if words[0] == "LAYER":
+                layer = words[1]
+                if above_top(layer):
+                    faults.append(f"macro {name}: shapes on {layer}")
+            elif words[0] in ("RECT", "POLYGON"):
+                if layer is None:
+                    faults.append(f"macro {name}: a shape without a layer")
+                shapes += 1
+            elif words[0] == "VIA":
+                faults.append(f"macro {name}: a via, which this check does not read")
+        if not shapes:
+            faults.append(f"macro {name}: no shapes")
+    return faults
+
+
 def check_lef(text):
+    if re.search(r"^\s*MACRO\s", text, re.MULTILINE):
+        return check_abstract(text)
     faults = []
     layers = re.findall(r"^\s*LAYER\s+(\S+)\s*$", text, re.MULTILINE)
     routing = []
@@ -145,7 +175,7 @@ def check_file(path, layer_map):
 def main():
     parser = argparse.ArgumentParser(description=f"fails on any layer, via or rule above M{TOP_METAL}")
     parser.add_argument("paths", nargs="+",
-                        help="a platform folder, or technology, RC, track, extraction, KLayout, DEF or GDS files")
+                        help="a platform folder, or technology, RC, track, extraction, KLayout, DEF, GDS or abstract LEF files")
     parser.add_argument("--layer-map", default=str(KIT_LAYER_MAP),
                         help="KLayout technology whose layer map names every GDS layer of the full stack")
     arguments = parser.parse_args()

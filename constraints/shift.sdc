@@ -59,8 +59,8 @@ set_output_delay {*}$register -max 2000 [get_ports {scan_out[15]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[15]}]
 
 # register port crossings
-# the clocks stay asynchronous in shift, and the clk_reg chain meets the core clock only at its scan ports,
-# so each crossing is held to one shift period and has no hold check
+# the clocks stay asynchronous in shift, so each path between them, the register port's synchronizers and
+# the core reset's clk_reg synchronizer among them, is held to one shift period and has no hold check
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk_reg] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -to [get_clocks clk_reg]

@@ -21,7 +21,7 @@ proc restamp {file line} {
 
 # abstract
 if {[info exists ::env(VIEW_LEF)]} {
-  write_abstract_lef $::env(VIEW_LEF)
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
   restamp $::env(VIEW_LEF) "# written by make views from the routed layout"
 }
 

@@ -44,3 +44,24 @@ $(BENCH_DIR)/verilator/obj/bench: $(BENCH_MODELS) design.json $(wildcard rtl/*.s
 
 bench-verilator: $(BENCH_DIR)/verilator/obj/bench $(BENCH_DATA)
 	$(call bench_runs,$<,$(BENCH_DIR)/verilator)
+
+# throughput loss count: the bench with the probe bound into it, workload run only
+THROUGHPUT_DIR := build/throughput
+THROUGHPUT_THREADS ?= 4
+
+.PHONY: throughput
+
+$(THROUGHPUT_DIR)/obj/bench: $(BENCH_MODELS) design.json $(wildcard rtl/*.sv tb/*.sv)
+	@mkdir -p $(THROUGHPUT_DIR)
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal --x-initial unique --x-assign unique -j $(THROUGHPUT_THREADS) --build-jobs $(THROUGHPUT_THREADS) \
+	  --top-module $(BENCH_TOP) -Mdir $(THROUGHPUT_DIR)/obj -o bench $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) tb/throughput_probe.sv \
+	  > $(THROUGHPUT_DIR)/build.log 2>&1 || (tail -20 $(THROUGHPUT_DIR)/build.log; exit 1)
+
+# passes only with the bench's own verdict and the probe's sum check
+throughput: $(THROUGHPUT_DIR)/obj/bench $(BENCH_DATA)
+	@$< +test=workload +period_ns=$(BENCH_PERIOD_NS) > $(THROUGHPUT_DIR)/workload.log 2>&1 < /dev/null; \
+	grep -E '^(FIGURE|PROBE)' $(THROUGHPUT_DIR)/workload.log; \
+	grep -E '^ERROR|%Error|Assertion failed' $(THROUGHPUT_DIR)/workload.log | head -5; \
+	[ "$$(grep '^BENCH ' $(THROUGHPUT_DIR)/workload.log | tail -1)" = "BENCH PASS" ] && \
+	  grep -q '^PROBE PASS$$' $(THROUGHPUT_DIR)/workload.log && \
+	  ! grep -q -E 'BENCH FAIL|PROBE FAIL|%Error|Assertion failed' $(THROUGHPUT_DIR)/workload.log

@@ -79,13 +79,11 @@ proc net_driver {net} {
 }
 
 # macros onto their own clock
-# each macro gets a buffer of its own beside its clock pin, fed from the net two levels above the leaf
-# buffer nearest to it. A macro hung on a leaf itself came up to 150 ps late where the nearest leaf stood
-# far away, and one level above the leaf, on a buffer like the leaf's, still 45 ps late at FF, since its
-# clock pin weighs 25 fF; an early macro clock costs little, because every macro input and output has a
-# register of its own
+# each macro gets a buffer of its own, fed from the net two levels above the leaf buffer nearest to it. A
+# macro hung on a leaf itself came up to 150 ps late where the nearest leaf stood far away, and one level
+# above the leaf, on a buffer like the leaf's, still 45 ps late at FF, since its clock pin weighs 25 fF; an
+# early macro clock costs little, because every macro input and output has a register of its own
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set joined 0
 foreach entry $macro_clocks {
   lassign $entry inst driver
@@ -123,10 +121,11 @@ foreach entry $macro_clocks {
   [$buffer findITerm Y] connect $net
   $pin connect $net
 
-  # beside the pin, outside the macro, in the pin channel
-  set macro_box [$inst getBBox]
-  set x [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? [$macro_box xMin] - 2 * $dbu : [$macro_box xMax] + $dbu}]
-  $buffer setLocation $x $pin_y
+  # halfway between the tree buffer that feeds it and the clock pin. Placed at the pin, the buffer hung up to
+  # 118 um of wire on a balanced net of the register tree, whose registers then came about 15 ps late; placed
+  # at the tree buffer, it left the whole wire to the macro, which came up to 40 ps later
+  lassign [[net_driver $feed] getLocation] x y
+  $buffer setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
   $buffer setPlacementStatus PLACED
   incr joined
 }

@@ -80,3 +80,46 @@ The charge order decides much of the split. Charged the other way, with the bank
 first, the same cycles give 1,494 to terms still in the pair buffers, 416 to the search and the tags,
 645 to held last terms, 184 to dependent terms and none to bank accesses. Both orders agree that the
 lanes idle when the arbiter holds few terms that it may send. The probe prints both.
+
+Three attempts
+--------------
+
+Three changes were tried on copies of the RTL outside the tree, each aimed at the dependence that the
+count above puts first. Each copy was built with the committed bench and probe, with the dose-loop
+assertions compiled in, and passed the workload bit for bit and a stalls run on case mixed. None came
+near the goal on the workload, so none was synthesized, placed or taken into the RTL, and their cell and
+timing costs below are estimates.
+
+.. table:: Attempts on the workload (make throughput on copies of RTL d0c51bc)
+
+   ==========================================================  ======  ======  ====  ====  ====  ====  ====
+   RTL                                                         cycles  figure  dep.  last  bank  pair  supp.
+   ==========================================================  ======  ======  ====  ====  ====  ====  ====
+   d0c51bc                                                     32,979  1.0141  974   654   553   474   83
+   1. terms of updates whose last term is held granted first   32,980  1.0141  979   655   549   479   83
+   2. dependent wait cut from 10 to 9 cycles by a late bypass  32,911  1.0120  571   629   414   600   133
+   3. the oldest free term of the whole bank queue granted     32,965  1.0136  932   640   500   475   116
+   ==========================================================  ======  ======  ====  ====  ====  ====  ====
+
+The columns count idle lane cycles by cause: dependent terms (queued and last), last terms held for the
+rest of their update, banks taken by another access, terms still in the pair buffers, and the search and
+the tags. Attempt 3 took the idle lane cycles from 2,739 to 2,666 and the cases with a free term deeper
+in the queue from 67 to 3, and the freed cycles mostly turned into other dependent waits: queued
+dependent terms with no free term deeper in their queue rose from 699 to 730.
+
+1. The first changes only the order among terms that are already grantable. In a cycle with an idle lane
+   every requesting bank is already granted, so the order cannot reach the counted loss, and it gained
+   nothing.
+2. The second compares each lane's slot and stage with the dose that the dose update inserts in the same
+   cycle and takes the new dose before the multiply, so that a dependent term can be granted 9 cycles
+   after its producer's last grant. It recovered 390 idle lane cycles, and the loss moved to supply: terms
+   in the pair buffers rose from 474 to 600 and the search from 83 to 133. It adds a path from the dose
+   update's output registers across the band into the lane's multiply within one cycle.
+3. The third looks past the first two entries of each bank queue for a term that waits for no producer. It
+   serves only the 67 cycles in which such a term existed.
+
+The goal stays open at 1.0141, and the best attempt reached 1.0120. What limits it is the chain of
+updates of one stage, each of which reads the previous epoch's new dose and so advances at most once in
+10 cycles against 13.2 cycles an epoch, together with a supply of grantable terms that runs short once
+that chain is eased. A further step would have to raise both, the sort rate from the pair buffers or the
+search's lead as well as the chain.

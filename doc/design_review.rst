@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work with only the requirements and the plan at hand, and a
 second time by reading the plan against the requirements; a later table holds a fault of the plan that
 the first whole sign-off run found, and the last one the faults that the project's own checks and bench
-found in the RTL. Each row gives the failing case, its severity,
+found in the RTL. A last table holds the review of three changes proposed for throughput. Each row of
+the others gives the failing case, its severity,
 the fix now in the specification, and the test or run that covers it. Results of those tests are in the
 README and under runs/.
 
@@ -138,3 +139,30 @@ stripe written to drive one lane's sum past 2^32 (runs/mutants.rst) ended with s
 neighbors, so that its last update ran alone; it fails on the RTL of 2738c15 and passes with the fix,
 in the bench and in the gate-level simulation of run R12's netlists (runs/signoff_r12.rst).
 
+Changes proposed for throughput
+-------------------------------
+
+Three changes to the arbitration and the dose path were tried for the throughput goal on copies of the
+RTL (runs/throughput.rst). Each was then reviewed alone, with the requirements, the specification and
+the change at hand. None was taken into the RTL.
+
+.. table::
+
+   ====  ==========================================  ========  ==========================================================
+   id    change                                      verdict   reason
+   ====  ==========================================  ========  ==========================================================
+   T1    a bank whose candidate belongs to an        rejected  correct, since it only reorders terms that may already be
+         update with a held last term is granted               granted, but in a cycle with an idle lane every requesting
+         first                                                 bank is already granted, so it cannot reach the loss; it
+                                                               gained nothing and adds logic to the grant path
+   T2    a lane compares its slot and stage with     rejected  the chosen dose is always the one the visibility rule
+         the dose inserted in the same cycle and               names, but the new path from the dose update's output
+         takes it before the multiply, so that a               across the band into the lane's multiply meets a stage
+         dependent term is granted 9 cycles after              with about 52 ps of setup slack at SS in R12; the gain is
+         its producer                                          0.21% and still misses 1.0, and the bench caught the late
+                                                               compare's removal only once in 2,500 outputs, so it would
+                                                               need an assertion of its own
+   T3    each bank grants its oldest term that       rejected  correct, and both mutant kills that rest on cycle timing
+         waits for no producer, from the whole                 still held on the copy, but it gains 0.04% (1.0136) at
+         queue                                                 about 700 to 900 cells on the grant path
+   ====  ==========================================  ========  ==========================================================

@@ -90,16 +90,33 @@ CHECK_TIMER_SESSION := openroad -no_init -no_splash -exit -threads 1
 # clock trees by mode and corner
 # parasitics by corner as CORNER=FILE; without them, estimated from placement
 CLOCK_TREE_DEF ?= $(FINAL_DIR)/$(DESIGN_TOP).def
-CLOCK_TREE_MODES ?= func=$(FUNC_SDC) shift=$(SHIFT_SDC)
+# the timer passes no rising edge through a clock gate whose test enable is held at 1, so the shift tree is
+# timed from a copy of the shift constraints with scan_en left free; the clock network is the same
+CLOCK_TREE_SHIFT_SDC := $(CHECK_DIR)/clock_tree_shift.sdc
+CLOCK_TREE_MODES ?= func=$(FUNC_SDC) shift=$(CLOCK_TREE_SHIFT_SDC)
 CLOCK_TREE_CORNERS ?= SS FF TT
-CLOCK_TREE_SPEF ?= SS=$(FINAL_DIR)/$(DESIGN_TOP)_SS.spef FF=$(FINAL_DIR)/$(DESIGN_TOP)_FF.spef TT=$(FINAL_DIR)/$(DESIGN_TOP)_SS.spef
+CLOCK_TREE_SPEF ?= SS=$(FINAL_DIR)/$(DESIGN_TOP)_SS.spef FF=$(FINAL_DIR)/$(DESIGN_TOP)_FF.spef TT=$(FINAL_DIR)/$(DESIGN_TOP)_TT.spef
+CLOCK_TREE_OUT ?= $(CHECK_DIR)/clock_tree
+# branches by the clock gates on the way to each sink and by macro row; port registers are those at the end of
+# a path from a data input port or at the start of one to a data output port, through logic alone. Every
+# branch named here must hold sinks
+CLOCK_TREE_ROOT_GATE ?= u_clock_control.u_root_gate
+CLOCK_TREE_PORTS ?= shot_* reg_*
+CLOCK_TREE_BRANCHES ?= clk=root_gate,root_gate_other,ungated,ungated_other,macros_north,macros_south,ports,ports_in,ports_out \
+  clk_reg=ungated,ungated_other,ports,ports_in,ports_out
 
-check-clock-tree: $(TECH_LEF)
+$(CLOCK_TREE_SHIFT_SDC): $(SHIFT_SDC)
+	@mkdir -p $(dir $@)
+	grep -v '^set_case_analysis 1 \[get_ports scan_en\]' $< > $@
+	! cmp -s $< $@
+
+check-clock-tree: $(TECH_LEF) $(CLOCK_TREE_SHIFT_SDC)
 	python3 scripts/check_clock_tree.py --def $(CLOCK_TREE_DEF) --lefs $(TECH_LEF) $(CHECK_LEFS) \
 	  $(foreach mode,$(CLOCK_TREE_MODES),--mode $(subst =, ,$(mode))) \
 	  $(foreach corner,$(CLOCK_TREE_CORNERS),--corner $(corner) $(call corner_libs,$(corner))) \
 	  $(foreach spef,$(CLOCK_TREE_SPEF),--spef $(subst =, ,$(spef))) --estimate --rc $(PLATFORM_DIR)/setRC.tcl \
-	  --clocks clk clk_reg --openroad '$(CHECK_TIMER_SESSION)' --jobs $(CHECK_THREADS) --out $(CHECK_DIR)/clock_tree
+	  --clocks clk clk_reg --root-gate $(CLOCK_TREE_ROOT_GATE) --ports $(foreach port,$(CLOCK_TREE_PORTS),'$(port)') --branches $(CLOCK_TREE_BRANCHES) \
+	  --openroad '$(CHECK_TIMER_SESSION)' --jobs $(CHECK_THREADS) --out $(CLOCK_TREE_OUT)
 
 # idle against workload power, standard cells only
 # the netlist is simulated for each window and then timed, from its DEF and parasitics where they are given; each

@@ -245,8 +245,12 @@ power-sources: $(FINAL_DIR)/$(DESIGN_TOP).def
 
 # the whole sign-off of the routed block, then the project's own checks
 # the views are built first, so that the committed ones are compared with fresh builds
+# SIGNOFF_FLAGS takes --record for a run whose figures become the record
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
+
 signoff: $(FINAL_DIR)/$(DESIGN_TOP).def $(FINAL_DIR)/$(DESIGN_TOP).gds views
-	signoff run $(SIGNOFF_CONFIG) -j 3 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $${status:-0}
 

@@ -136,7 +136,8 @@ if {$::env(HANDOFF_STEP) eq "write"} {
     foreach a $want b $have {
       if {[string is double -strict $a] && [string is double -strict $b]} {
         set worst [expr {max($worst, abs($a - $b))}]
-        if {abs($a - $b) > 0.001} {
+        # the timer keeps times in single precision, whose step near a 10 ns shift period is about 0.001 ps
+        if {abs($a - $b) > 0.01} {
           set same 0
         }
       } elseif {$a ne $b} {

@@ -14,6 +14,15 @@ synth = "$flow/synth/cliffside.v"
 def = "$flow/final/cliffside.def"
 gds = "$flow/final/cliffside.gds"
 
+# hand-off views, committed as make views writes them
+[[rebuilt]]
+committed = "views/cliffside.lef"
+built = "$flow/views/cliffside.lef"
+
+[[rebuilt]]
+committed = "views/cliffside_*.lib"
+built = "$flow/views/cliffside_*.lib"
+
 # modes
 [[mode]]
 name = "func"

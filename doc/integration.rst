@@ -5,7 +5,7 @@ The writer's data-path chip carries four instances of ``cliffside``, one for eac
 Each instance is a hard block with its own clock tree, power grid and scan chains, built on the same
 seven-metal ASAP7 stack as the chip, which has nothing above M7. The ports and registers are defined in
 the Cliffside-HC interface specification. This document gives what the chip needs to place, feed, time,
-program and test the block. Figures that depend on the layout come from the routed design of run R12 and
+program and test the block. Figures that depend on the layout come from the routed design of run R13 and
 are marked with it.
 
 Outline and pins
@@ -19,7 +19,7 @@ Every signal pin is a shape 0.024 um wide that reaches 0.084 um into the block f
 routing track of its layer. On M4 and M5 the tracks have a pitch of 0.048 um and an offset of 0.012 um
 from the block origin.
 
-.. table:: Signal pins (run R12, centres in um from the block origin)
+.. table:: Signal pins (run R13, centres in um from the block origin)
 
    ==============================================  =====  =====  ===============================  =====
    pins                                            edge   layer  position                         count
@@ -111,18 +111,18 @@ Routing over the block
 Nothing may be routed over the block. The routed design uses every layer from M1 to M7 across the whole
 outline, and the chip has no layer above M7.
 
-.. table:: Layer use in the routed DEF (run R12)
+.. table:: Layer use in the routed DEF (run R13)
 
    =====  =================  ================================================================
    layer  signal wire (mm)   supply
    =====  =================  ================================================================
    M1     pin access only    rails on every row
-   M2     166.6              follow-pins on every row
-   M3     277.6
-   M4     263.6              the macros' own supply bars
-   M5     156.4              straps 0.408 um wide every 2.4 um a net, 0.120 um over the macros
-   M6     101.2              straps 0.544 um wide every 2.56 um a net, 43% of the layer
-   M7     38.5               straps 0.544 um wide every 1.92 um a net, 57% of the layer
+   M2     169.5              follow-pins on every row
+   M3     279.5
+   M4     264.2              the macros' own supply bars
+   M5     156.9              straps 0.408 um wide every 2.4 um a net, 0.120 um over the macros
+   M6     100.3              straps 0.544 um wide every 2.56 um a net, 43% of the layer
+   M7     37.7               straps 0.544 um wide every 1.92 um a net, 57% of the layer
    =====  =================  ================================================================
 
 The abstract obstructs every layer from M1 to M7 over the whole outline, so a chip router keeps its wires
@@ -139,7 +139,7 @@ block's supply pins are those ends, each as wide as its strap (0.544 um) and 1.0
 The grid script (``flow/grid.tcl``) builds the straps and their pins, and the power grid document derives
 their widths and pitches.
 
-.. table:: Supply pins (run R12, centres in um from the block origin)
+.. table:: Supply pins (run R13, centres in um from the block origin)
 
    ====  =====  ============  ==========================================  =============
    net   layer  edges         positions                                   pins per edge
@@ -157,12 +157,12 @@ continuations with M7 straps, as the block joins its own at every crossing. In t
 table these straps run over the routes, which use M2 to M5.
 
 Sign-off computes the static drop with every strap end held at the supply, so its figures hold only when
-the chip feeds every end. In run R12 the worst drop was 1.79% on VDD (12.5 mV) and 1.88% on VSS (13.2 mV),
+the chip feeds every end. In run R13 the worst drop was 1.79% on VDD (12.5 mV) and 1.87% on VSS (13.1 mV),
 against the block's limit of 2.5% of 0.7 V, with the block drawing 195 mW in the workload, about 280 mA a
 rail. The power is an estimate, because the macros are counted at fixed figures (2 mW for each 256x32,
 3 mW for each 256x64 and 5 mW for each 256x128). The chip's drop up to the strap ends adds to the block's.
 If the chip holds 2.5% from its supply to the block's cells, its own grid may drop at most 0.71 points
-(5.0 mV) on VDD and 0.62 points (4.3 mV) on VSS at the block's current.
+(5.0 mV) on VDD and 0.63 points (4.4 mV) on VSS at the block's current.
 
 Clocks and resets
 -----------------
@@ -171,15 +171,17 @@ Clocks and resets
 
    =======  ============  ==========  =======  ==================================
    clock    pin           functional  shift    mean arrival at the registers (ps)
-                                               SS / TT / FF, run R12
+                                               SS / TT / FF, run R13
    =======  ============  ==========  =======  ==================================
-   clk      M5, x 147.80  1.0 GHz     100 MHz  288.8 / 222.0 / 186.0
-   clk_reg  M5, x 255.85  100 MHz     100 MHz  127.9 / 96.9 / 79.8
+   clk      M5, x 147.80  1.0 GHz     100 MHz  287.6 / 221.1 / 185.2
+   clk_reg  M5, x 255.85  100 MHz     100 MHz  127.8 / 96.7 / 79.6
    =======  ============  ==========  =======  ==================================
 
-The two clocks are asynchronous. The arrival is the mean over the register clock pins of each clock, on
-the routed wires of R12 with the functional constraints. The kit has one RC set, so one extraction serves
-all three corners, and the loads of the macros' clock pins come from their typical-only view at each corner.
+The two clocks are asynchronous. The arrival is the mean over the flops' clock pins of each clock, each
+taken midway between its early and late arrival, on the routed wires of R13 with the functional
+constraints. The macros' clock pins and the clock gates are left out of the mean. The kit has one RC set,
+so one extraction serves all three corners, and the loads of the macros' clock pins come from their
+typical-only view at each corner.
 The chip's clock tree should treat each clock pin as a sink with this delay, as the timing views do, so
 that the block's registers are clocked with the chip's senders and receivers.
 
@@ -292,28 +294,28 @@ output's maximum is its budget less the early arrival and its minimum the negati
 build reads each file back and checks that every port is constrained and times as the sign-off
 constraints do.
 
-.. table:: Port delays of the hand-off constraints at SS, functional mode (make views on run R12)
+.. table:: Port delays of the hand-off constraints at SS, functional mode (make views on run R13)
 
    ============================================  ====================  ===========  ===========
    ports                                         delay                 maximum      minimum
                                                                        (ps)         (ps)
    ============================================  ====================  ===========  ===========
-   shot_in_valid, shot_in_data                   input, clk            761.4        266.0
-   shot_in_ready                                 output, clk           184.0        -311.4
-   shot_out_valid, shot_out_data                 output, clk           134.0        -311.4
-   shot_out_ready                                input, clk            711.4        266.0
-   reg_req, reg_write, reg_addr, reg_wdata       input, clk_reg        5,137.3      118.5
-   reg_ack, reg_rdata                            output, clk_reg       4,881.5      -137.3
+   shot_in_valid, shot_in_data                   input, clk            759.4        265.8
+   shot_in_ready                                 output, clk           184.2        -309.4
+   shot_out_valid, shot_out_data                 output, clk           134.2        -309.4
+   shot_out_ready                                input, clk            709.4        265.8
+   reg_req, reg_write, reg_addr, reg_wdata       input, clk_reg        5,137.1      118.6
+   reg_ack, reg_rdata                            output, clk_reg       4,881.4      -137.1
    ============================================  ====================  ===========  ===========
 
-At SS the reference register sees ``clk`` at 266.0 ps early and 311.4 ps late, and ``clk_reg`` at
-118.5 ps and 137.3 ps.
+At SS the reference register sees ``clk`` at 265.8 ps early and 309.4 ps late, and ``clk_reg`` at
+118.6 ps and 137.1 ps.
 
 Timing exceptions
 ^^^^^^^^^^^^^^^^^
 
 Every exception of the two modes covers the register port's crossings or a reset input, and every
-maximum delay ignores clock latency. The endpoint counts are those of run R12.
+maximum delay ignores clock latency. The endpoint counts are those of run R13.
 
 .. table:: Exceptions in functional mode (constraints/func.sdc)
 
@@ -371,7 +373,7 @@ maximum delay ignores clock latency. The endpoint counts are those of run R12.
    rst_reg_n       no hold check       54         the same endpoints, for the same reason.
    ==============  ==================  =========  ======================================================
 
-The counts were made with OpenROAD on the routed DEF of R12, read with the technology, cell and macro LEFs,
+The counts were made with OpenROAD on the routed DEF of R13, read with the technology, cell and macro LEFs,
 the SS Liberty and each mode's constraints as sign-off reads them, with the clocks propagated. For each
 exception the setup and hold paths with its own ``-from`` and ``-to`` were listed, one path for each
 endpoint, and the distinct endpoints were counted. The clocks match 26,795 register clock pins on ``clk``
@@ -423,7 +425,7 @@ Every flop except the six of the reset synchronizers is a mux-D scan flop. The f
 location into 16 chains, one clock to a chain, and chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``.
 
-.. table:: Scan chains (run R12, 26,854 flops)
+.. table:: Scan chains (run R13, 26,854 flops)
 
    =======  =======  ===============  =========================================
    chains   clock    flops a chain    polarity
@@ -434,8 +436,8 @@ location into 16 chains, one clock to a chain, and chain ``i`` runs from ``scan_
 
 Chains 0, 2, 5, 7, 10 and 12 hold 1,784 flops and the other clk chains 1,785. The kit's scan flops have
 only an inverting output, so a chain with an odd number of flops inverts. The chain order is written with
-the layout (``scan_chains.txt`` in the flow's report folder), and the project's shift simulation flushed
-every chain of R12's routed netlist.
+the layout (``scan_chains.txt`` in the flow's report folder). R13 keeps the chain order of R12, and the
+project's shift simulation flushed every chain of R13's routed netlist (runs/signoff_r13.rst).
 
 For shift, ``scan_mode`` and ``scan_en`` are held high and both clocks run at 100 MHz. Chains 0 to 14
 shift on ``clk`` and chain 15 on ``clk_reg``, so the tester pulses both, and 1,785 shift cycles load every
@@ -448,13 +450,13 @@ timed.
 Open items
 ----------
 
-The block is not signed off. The whole sign-off run on R12 ended open on two items, and three gaps in
-the testbench stand with them on the pending list:
+The block is not signed off. The release run R13 ended ``SIGNOFF OPEN`` with 27 checks passed and two
+open, both on the pending list, and three gaps in the testbench stand with them there:
 
-- the throughput goal, 1.014 against 1.0. In the bench workload a shot leaves every 13.20 cycles at 26.03
+- the throughput goal, 1.0141 against 1.0. In the bench workload a shot leaves every 13.20 cycles at 26.03
   terms an update, about 75.8 M shots/s at 1.0 GHz.
 - the mutant bar over all modules, 25 of 30 against 26. The five survivors change only the root clock
-  gate's enable, which the ports show only as power.
+  gate's enable, which the ports show only as power, and the project's own check of the gating stands in.
 - bit 33 of the lane accumulators, which no bench run reaches.
 - two mutant kills that rest on cycle timing in the arbiter and the crossbar.
 - the two parts of the dose pipeline's busy term, which no bench run tells apart.

@@ -7,7 +7,7 @@ straps run east to west and M7 straps north to south, and both are joined to M5 
 every crossing. Nothing is drawn above M7. The grid script (flow/grid.tcl) holds every width and pitch
 below at its top.
 
-.. table:: Straps (from run R10 on)
+.. table:: Straps (runs R10 to R13, the release run)
 
    =====  ===========  ==========  ============================  =========================================
    layer  direction    width (um)  pitch of one net (um)         reach
@@ -35,9 +35,10 @@ Supply pins
 
 The chip has nothing above M7 either, so it cannot reach the block from above. The block's supply pins
 are the strap ends on its edges, each 1 um long: M7 ends on the north and south edges and M6 ends on the
-east and west edges. With the frozen outline the pins are:
+east and west edges. With the frozen outline the pins of the release run R13, the same as those of R10
+to R12, are:
 
-.. table:: Supply pins of run R10 (die 306.720 x 209.520 um, positions of pin centres in um)
+.. table:: Supply pins of run R13 (die 306.720 x 209.520 um, positions of pin centres in um)
 
    ====  =====  ===============  ==========================================  ====
    net   layer  edges            positions                                   pins
@@ -55,7 +56,8 @@ Static drop
 -----------
 
 The limit is 2.5% of the 0.7 V supply on each rail, with each 256x32 macro counted at 2 mW, each 256x64 at
-3 mW and each 256x128 at 5 mW; sign-off puts the block's power in the workload at 196 mW (runs R8 and R9), 197 mW (R10 and R11) and 195 mW (R12).
+3 mW and each 256x128 at 5 mW; sign-off puts the block's power in the workload at 196 mW (runs R8 and R9),
+197 mW (R10 and R11) and 195 mW (R12 and R13).
 
 .. table:: Worst static drop in sign-off
 
@@ -67,6 +69,8 @@ The limit is 2.5% of the 0.7 V supply on each rail, with each 256x32 macro count
    R10   as R9, M6 every 2.56 um, M5 0.408 um wide   1.78% (12.5 mV)     1.85% (12.9 mV)
    R11   as R10 (RTL 2738c15, placed anew)           1.86% (13.0 mV)     1.90% (13.3 mV)
    R12   as R10 (RTL d0c51bc, placed anew)           1.79% (12.5 mV)     1.88% (13.2 mV)
+   R13   as R10 (R12 with the macro clock buffers    1.79% (12.5 mV)     1.87% (13.1 mV)
+         moved; the release run)
    ====  ==========================================  ==================  ==================
 
 In R8 the worst points lay near the middle of the die (162, 117 um for VDD), as they must where current
@@ -110,3 +114,9 @@ tree's buffers near the die's middle (157.7, 112.6 um on VDD and 157.7, 112.3 um
 R12 is the RTL of commit d0c51bc placed and routed anew on the same grid. Sign-off measured 1.79% on VDD
 and 1.88% on VSS, within the limit by 0.71 and 0.62 points, with both worst points at clock-tree buffers
 near the die's middle (147.9, 114.2 um on VDD and 142.4, 106.9 um on VSS).
+
+R13, the release run, is R12's placement with the macro clock buffers moved (runs/clock_tree.rst),
+built from a clean checkout of commit e9ba132. Its strap ends are those of R10 to R12 (476 feed points
+on VDD and 474 on VSS), and sign-off measured 1.79% on VDD and 1.87% on VSS, within the limit by 0.71
+and 0.63 points, at a cell near the die's middle (150.8, 99.1 um) on VDD and at a clock-tree buffer
+(142.4, 106.9 um) on VSS.

@@ -462,14 +462,14 @@ after the tracker has freed its tag at the read of the lane sums (design review 
 enable gates inside the gated branch. Every gate's test enable is scan_en, so shift clocks every
 flop. The tree balances the gated and ungated branches against each other. At SS the mean clock arrivals
 of the registers behind the root gate alone, behind a further gate, on the ungated clock and behind gates on
-the ungated clock lie within 4 ps of one another (284.7 to 288.1 ps in the clock-tree trial). The macro
+the ungated clock lie within 4 ps of one another (284.7 to 288.1 ps in run R13). The macro
 clock pins are clocked early on purpose. Each macro gets a buffer of its own, fed from the register tree
 two levels above the leaf buffer nearest to its clock pin and placed halfway to the pin. A macro hung on a
 leaf came up to 150 ps late where that leaf stood far away, and a late macro clock needs hold buffers at
 every macro input. An early one costs little, because every macro input and output has a register of its
 own. At SS the macro pins of the south row arrive on average 27 ps before the registers and those of the
-north row 16 ps before them (260.8 and 272.2 ps against 288.1 ps in the clock-tree trial, 261.0 and 263.7
-ps in R12). clk_reg has its own small tree.
+north row 16 ps before them (260.8 and 272.2 ps against 288.1 ps in run R13, 261.0 and 263.7 ps in
+R12). clk_reg has its own small tree.
 
 The register port crosses between the clocks through two-flop synchronizers on the request and the
 acknowledge, with the held address, data and read data sampled only under a synchronized level. Both

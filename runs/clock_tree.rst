@@ -153,3 +153,11 @@ worst corner (FF), so hold at SS was not compared. Scan shift, idle power and eq
 on the trial. The check's failure on bad input was seen three ways: a sink line with a garbled kind
 field stops it as unparsed, an unknown root gate name leaves the root_gate branch empty and fails it,
 and R12's shift sinks without a rising arrival fail it. Commands and outputs are in build/clocktree/.
+
+Release run
+-----------
+
+The release run R13 (runs/signoff_r13.rst) built the same commit's flow from a clean checkout at six
+threads. Its routed DEF is byte for byte that of the clock-tree trial, and the check on it gave the
+trial's figures above at every mode and corner. Sign-off's own clock check passed on R13 with 11.3 ps of
+port-register skew at SS (at most 50) and 28.0 ps of clock slew at TT (at most 60).

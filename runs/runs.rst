@@ -4,7 +4,8 @@ Run table
 One row a run and stage: setup at SS (func), hold at SS and FF, on estimated wires up to global routing
 and on extracted wires after detailed routing. Run records: runs/layout_to_gds.rst (interim netlist, R1
 to R5), runs/sizing.rst, runs/throughput.rst, runs/timing.rst, runs/signoff_first.rst, runs/rtl_freeze.rst
-runs/signoff_r9.rst, runs/signoff_r10.rst, runs/signoff_r11.rst and runs/signoff_r12.rst.
+runs/signoff_r9.rst, runs/signoff_r10.rst, runs/signoff_r11.rst, runs/signoff_r12.rst, runs/clock_tree.rst
+and runs/signoff_r13.rst.
 
 .. table::
 
@@ -45,6 +46,10 @@ runs/signoff_r9.rst, runs/signoff_r10.rst, runs/signoff_r11.rst and runs/signoff
    R12    d0c51bc      clock tree    met       0            0 / 0       --        --     123,089   20,143.2
    R12    d0c51bc      global route  met       0            0 / 0       0         --     125,464   20,278.2
    R12    d0c51bc      route         met       0            0 / 0       0         0      125,464   20,278.2
+   R13    d0c51bc      placement     met       0            0 / --      --        --     118,738   19,405.5
+   R13    d0c51bc      clock tree    met       0            0 / 0       --        --     123,604   20,163.5
+   R13    d0c51bc      global route  met       0            0 / 0       0         --     125,896   20,309.6
+   R13    d0c51bc      route         met       0            0 / 0       0         0      125,896   20,309.6
    =====  ===========  ============  ========  ===========  ==========  ========  =====  ========  ===========
 
 The R1 to R5 rows are on copies of the RTL taken while it was being written, and judge the stages, not the
@@ -80,3 +85,14 @@ the design repairs, and before the tree, the worst path was dose_update's conver
 edges over the adjusted capacity and no overflow. After routing R12 has 289 ps of clk insertion at SS and
 128 ps for clk_reg; the worst hold slack on the routed wires in the flow's own timing is 9.7 ps. Synthesis
 through the GDS, the views and the picture took 9 minutes at eight threads.
+
+R13 is the release run: RTL d0c51bc with each macro's clock buffer placed halfway between its feeding tree
+buffer and its clock pin (runs/clock_tree.rst), built by ``make signoff`` from a clean checkout of
+commit e9ba132 with build/ empty, at the pinned six threads. Up to detailed placement it repeats R12,
+whose stages ran at eight threads, exactly; its routed DEF is byte for byte that of the clock-tree trial,
+which ran at four from R12's placed database, and that of a second clean build of the same commit. Its
+global route has 72 edges over the adjusted capacity and no overflow. After routing the flow's own timing
+has 287.6 ps of clk insertion at SS and 127.8 ps for clk_reg, and the worst hold slack on the routed wires
+is 10.1 ps. The worst setup path in the flow moved to lane 4's kernel to its weight_part, with the same
+clock arrivals as in R12, as repair sized the data path differently. Synthesis through the GDS and the
+views took about 12 minutes at six threads (runs/signoff_r13.rst).

@@ -41,6 +41,10 @@ figures and causes. **The block is not signed off**, since only `SIGNOFF PASS` i
 | coverage | 90% lines and branches | 99.8% lines, 99.4% branches | R13, sign-off |
 | hand-off views | rebuilt views equal the committed ones | abstract LEF and Liberty at SS, TT and FF equal | R13, sign-off |
 
+The SRAM macros have a typical-only Liberty view, so the slack of paths that touch them, the power and
+the drop are estimates, as sign-off notes. No port arc of the block's own Liberty views passes through a
+macro, so those views rest on the cells' corner views alone.
+
 ## Documents
 
 | document | contents |

@@ -4,6 +4,7 @@ include tb/tb.mk
 include tools/poppy.mk
 include scripts/checks.mk
 include tools/eqcheck.mk
+include eco/eco.mk
 
 export DESIGN_TOP RTL_FILES SIGNOFF_SDC_DIR THREADS
 export KIT_DIR PLATFORM_DIR PLATFORM_LIB_DIR TECH_LEF CELL_LEFS MACRO_NAMES MACRO_LEFS
@@ -207,20 +208,23 @@ clean-flow:
 	  $(FLOW_DIR)/logs $(REPORT_DIR) $(FINAL_DIR) $(VIEW_DIR)
 
 # tests
-# make test is the project's test command: the model, the generated cases, the bench through sign-off, the
-# flow through global placement with its checks, equivalence of that netlist, and the early sign-off
-# The steps run side by side, each to its own log in build/test. The sign-off checks of the RTL start beside
-# the flow, and the steps on the stitched design once it is built. The platform is made first so that no two
-# steps build it at once. Threads are pinned to at most 14 at a time: the flow 6, each sign-off run 4 and
-# equivalence 4, with the floorplan check, whose stages use the flow's 6, after equivalence.
+# make test is the project's test command: the model, the generated cases, the bench through sign-off for
+# release 1.0 and for the ECO's patched sources, the flow through global placement with its checks,
+# equivalence of that netlist, and the early sign-off
+# The steps run side by side, each to its own log in build/test. The sign-off checks of the sources start
+# beside the flow, and the steps on the stitched design once it is built. The platform is made first so that
+# no two steps build it at once. Threads are pinned to at most 15 at a time: the flow 6 and the two sign-off
+# runs of the sources 4 each, then those two with the early sign-off 3 and equivalence 4, with the floorplan
+# check, whose stages use the flow's 6, after equivalence.
 SIGNOFF_CONFIG := signoff/cliffside.toml
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: test model-test check-cases cases signoff-ci signoff-early signoff power-sources
+.PHONY: test model-test check-cases cases signoff-ci signoff-ci-eco signoff-early signoff power-sources
 
 test:
 	python3 scripts/run_steps.py --keep-going --first platform --built $(FLOW_DIR)/stitch.odb THREADS=6 EQUIV_THREADS=4 \
-	  model-test check-cases ci-place signoff-ci signoff-early:ci-place equiv-placed:ci-place check-floorplan:equiv-placed
+	  model-test check-cases ci-place signoff-ci signoff-ci-eco signoff-early:ci-place equiv-placed:ci-place \
+	  check-floorplan:equiv-placed
 
 model-test:
 	python3 -m unittest model/test_model.py
@@ -236,8 +240,11 @@ check-cases:
 signoff-ci: $(PLATFORM_FILES)
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci -j 4
 
+signoff-ci-eco: $(PLATFORM_FILES) eco-sources
+	signoff run $(ECO_SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci_$(ECO_NAME) -j 4
+
 signoff-early: $(FLOW_DIR)/stitch.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/stitch.def --out build/signoff/early -j 4
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/stitch.def --out build/signoff/early -j 3
 
 # sign-off feed points from the routed grid
 power-sources: $(FINAL_DIR)/$(DESIGN_TOP).def

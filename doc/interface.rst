@@ -78,18 +78,31 @@ acknowledged and ignored.
    =============  ============  ======  =================================================================
    0x0000         CTRL          RW      bit 0 enable, bit 1 stop
    0x0001         STATUS        R/W1C   bit 0 idle, bit 1 bin_overflow, bit 2 table_error,
-                                        bit 3 stripe_open; writing 1 to bit 1 or 2 clears it
+                                        bit 3 stripe_open, bit 4 unconverged (release 1.1);
+                                        writing 1 to bit 1, 2 or 4 clears it
    0x0002         TOLERANCE     RW      bits 11:0, convergence tolerance
    0x0003         SHOTS_IN      R       shots accepted since the core reset, modulo 2^32
    0x0004         SHOTS_OUT     R       shots emitted since the core reset, modulo 2^32
    0x0005         TERMS         R       kernel terms computed since the core reset, modulo 2^32
-   0x0006         ID            R       0x4843_0000 plus LANES
+   0x0006         ID            R       0x4843_0000 plus LANES, with the revision in bits 11:8
+                                        (0 in release 1.0, 1 in release 1.1)
+   0x0007         UNCONVERGED   R       output words with bit 97 clear since the core reset, modulo
+                                        2^32 (release 1.1)
    0x1000-0x10FF  KERNEL[i]     RW      kernel table word i: bits 15:0 value, bits 31:16 signed slope
    0x2000-0x200F  CURVE[i]      RW      curve word i: bits 15:0 value, bits 31:16 signed slope
    =============  ============  ======  =================================================================
 
 Unused bits read zero. A write to STATUS that clears a sticky bit in the same cycle as the engine sets it
 leaves the bit set. A kernel write goes to every lane's table, and a kernel read returns lane 0's copy.
+
+Bit 97 of an output word is the convergence flag of the shot's third update, so an output word with bit 97
+clear carries a dose that did not settle within three updates. Such words are counted as SHOTS_OUT counts
+every word: the transfer (``shot_out_valid`` and ``shot_out_ready`` high at a rising edge of ``clk``) is
+taken into a register at that edge, and UNCONVERGED counts it and ``unconverged`` is set at the next edge.
+A read returns a counter's value before the edge at which the read data is taken, so a word counted at that
+edge shows in the next read. The core reset clears both. A register-port reset alone leaves them as they
+are, apart from a STATUS write that was outstanding, which may have taken effect or not. In release 1.0
+STATUS bit 4 and address 0x0007 read zero and ID reads 0x4843_0006.
 
 Accesses that meet the engine
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -112,6 +125,10 @@ Accesses that meet the engine
                                                ``bin_overflow`` is set
    output held not ready                       the engine stalls, and the clock stays on while a
                                                word waits; no word is lost or repeated
+   STATUS write of 1 to bit 4 at the edge at   ``unconverged`` stays set (release 1.1)
+   which ``unconverged`` is set
+   UNCONVERGED read whose data is taken at     the read returns the count before that word, and
+   the edge at which a word is counted         the next read includes it (release 1.1)
    ==========================================  =====================================================
 
 Resets

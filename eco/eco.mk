@@ -1,0 +1,99 @@
+# ECO 1 (release 1.1) on the routed release 1.0 database
+# the patches in eco/eco1 apply to a copy of the sources under build/eco1/src, whose design.json names the
+# copies; release 1.0's own files stay as they are
+
+ECO_NAME := eco1
+ECO_SIGNOFF_CONFIG := signoff/cliffside_$(ECO_NAME).toml
+ECO_DIR := build/$(ECO_NAME)
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_COPIED := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py)) design.json
+
+.PHONY: eco-sources
+
+eco-sources: $(ECO_SRC)/design.json
+
+# sources
+# the patched generator writes the cases again, so that a case change is part of the patch
+$(ECO_DIR)/sources.sha: $(ECO_COPIED) $(ECO_PATCHES) scripts/eco_sources.py FORCE
+	$(call stamp,ECO_PATCHES)
+
+$(ECO_SRC)/design.json: $(ECO_DIR)/sources.sha
+	python3 scripts/eco_sources.py --out $(ECO_SRC) --patches $(ECO_PATCHES) --copy rtl tb model tests design.json
+
+# synthesis of the patched RTL, with release 1.0's script and settings
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
+
+.PHONY: eco-synth
+
+eco-synth: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL)" synth
+
+# layout change on the routed release 1.0 database
+# the cones of the listed registers are copied from the patched netlist into release 1.0's routed layout, which
+# is never written; the hand-off rules of the Makefile then run on the result in a make of their own, whose
+# directories point into the ECO's build and whose -o keeps its route.odb from being rebuilt by the flow
+ECO_BASE_DIR := build/flow
+ECO_BASE_SYNTH := $(ECO_BASE_DIR)/synth/$(DESIGN_TOP).v
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_REPORT_DIR := $(ECO_FLOW_DIR)/reports
+ECO_FINAL_DIR := $(ECO_DIR)/final
+ECO_VIEW_DIR := $(ECO_DIR)/views
+ECO_REGISTERS := shot_unconverged u_reg_file.unconverged u_reg_file.unconverged_count[*] u_reg_file.access_rdata[*]
+ECO_CONE_FLAGS ?=
+
+.PHONY: eco-route eco-final eco-gds eco-views
+
+# content stamp that also sums release 1.0's files, which are read but never prerequisites, so that no rule of
+# the release flow can run on their account
+define eco_stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1) $(filter-out FORCE,$^); printf '%s\n' $(foreach setting,$(2),'$(setting)=$($(setting))'); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+ifneq ($(FLOW_DIR),$(ECO_FLOW_DIR))
+$(ECO_FLOW_DIR)/cones.sha: $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v scripts/eco_cones.py FORCE
+	$(call eco_stamp,$(ECO_BASE_SYNTH),ECO_REGISTERS ECO_CONE_FLAGS)
+
+$(ECO_FLOW_DIR)/eco_edits.txt: $(ECO_FLOW_DIR)/cones.sha
+	@mkdir -p $(ECO_REPORT_DIR)
+	python3 scripts/eco_cones.py --old $(ECO_BASE_SYNTH) --new $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v --lefs $(CELL_LEFS) $(MACRO_LEFS) \
+	  --registers $(foreach register,$(ECO_REGISTERS),'$(register)') $(ECO_CONE_FLAGS) --prefix $(ECO_NAME)_ \
+	  --edits $@ --report $(ECO_REPORT_DIR)/eco_cones.rpt
+
+ECO_BASE_LAYOUT := $(addprefix $(ECO_BASE_DIR)/,route.odb route.spef reports/scan_chains.txt)
+
+$(ECO_FLOW_DIR)/route.sha: $(ECO_FLOW_DIR)/eco_edits.txt flow/eco.tcl flow/libraries.tcl flow/open.tcl flow/constraints.tcl \
+  flow/figures.tcl $(LAYOUT_HOOK) $(FUNC_SDC) $(PLATFORM_FILES) FORCE
+	$(call eco_stamp,$(ECO_BASE_LAYOUT),SCAN_CHAINS SETUP_MARGIN HOLD_MARGIN ROUTED_HOLD_MARGIN HOLD_CELLS FILL_CELLS TAP_CELL \
+	  TIMING_CORNERS)
+
+$(ECO_FLOW_DIR)/route.odb: $(ECO_FLOW_DIR)/route.sha
+	@mkdir -p $(ECO_FLOW_DIR)/logs $(ECO_REPORT_DIR)
+	STAGE_INPUT=$(ECO_BASE_DIR)/route.odb STAGE_OUTPUT=$(ECO_FLOW_DIR)/route STAGE_CORNERS="$(TIMING_CORNERS)" \
+	  REPORT_DIR=$(ECO_REPORT_DIR) ECO_EDITS=$(ECO_FLOW_DIR)/eco_edits.txt ECO_CHAINS=$(ECO_BASE_DIR)/reports/scan_chains.txt \
+	  ECO_BASE_SPEF=$(ECO_BASE_DIR)/route.spef \
+	  $(call run_stage,flow/eco.tcl,$(ECO_FLOW_DIR)/logs/eco.log) || (tail -20 $(ECO_FLOW_DIR)/logs/eco.log; exit 1)
+	@grep -h '^[a-z]*: ' $(ECO_FLOW_DIR)/logs/eco.log | grep -v '^\(Error\|Warning\)' || true
+
+# a new route drops the hand-off DEF, which the make below cannot date against a route.odb given to -o
+$(ECO_DIR)/final.stamp: $(ECO_FLOW_DIR)/route.odb
+	rm -f $(ECO_FINAL_DIR)/$(DESIGN_TOP).def
+	touch $@
+endif
+
+eco_make = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) FINAL_DIR=$(ECO_FINAL_DIR) VIEW_DIR=$(ECO_VIEW_DIR) \
+  REPORT_DIR=$(ECO_REPORT_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) -o $(ECO_FLOW_DIR)/route.odb
+
+eco-route: $(ECO_FLOW_DIR)/route.odb
+
+eco-final: $(ECO_DIR)/final.stamp
+	$(eco_make) final
+
+eco-gds: $(ECO_DIR)/final.stamp
+	$(eco_make) gds
+
+eco-views: $(ECO_DIR)/final.stamp
+	$(eco_make) views

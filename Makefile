@@ -250,13 +250,32 @@ signoff-early: $(FLOW_DIR)/stitch.odb
 power-sources: $(FINAL_DIR)/$(DESIGN_TOP).def
 	python3 scripts/power_sources.py --def $< --out signoff/power_sources.toml
 
-# the whole sign-off of the routed block, then the project's own checks
+# the whole sign-off of release 1.0 and of the ECO side by side, then the project's own checks on both
 # the views are built first, so that the committed ones are compared with fresh builds
 # SIGNOFF_FLAGS takes --record for a run whose figures become the record
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS := build/signoff/logs
 
-signoff: $(FINAL_DIR)/$(DESIGN_TOP).def $(FINAL_DIR)/$(DESIGN_TOP).gds views
+signoff: $(FINAL_DIR)/$(DESIGN_TOP).def $(FINAL_DIR)/$(DESIGN_TOP).gds views eco-views
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff: release 1.0 and $(ECO_NAME) side by side, logs in $(SIGNOFF_LOGS)"
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/release.log 2>&1 & release=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(ECO_NAME).log 2>&1 & eco=$$!; \
+	wait $$release || status=1; wait $$eco || status=1; \
+	cat $(SIGNOFF_LOGS)/release.log $(SIGNOFF_LOGS)/$(ECO_NAME).log; \
+	$(MAKE) checks CHECK_THREADS=3 > $(SIGNOFF_LOGS)/checks.log 2>&1 & release=$$!; \
+	$(MAKE) eco-checks CHECK_THREADS=3 > $(SIGNOFF_LOGS)/$(ECO_NAME)_checks.log 2>&1 & eco=$$!; \
+	wait $$release || status=1; wait $$eco || status=1; \
+	cat $(SIGNOFF_LOGS)/checks.log $(SIGNOFF_LOGS)/$(ECO_NAME)_checks.log; \
+	exit $${status:-0}
+
+# release 1.0 alone: its routed database and views, and its sign-off with the own checks
+.PHONY: release-1.0 signoff-1.0
+
+release-1.0: views
+
+signoff-1.0: release-1.0
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $${status:-0}

@@ -27,8 +27,12 @@ ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_
 
 .PHONY: eco-synth
 
-eco-synth: $(ECO_SRC)/design.json
+eco-synth: $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
+
+ifneq ($(SYNTH_DIR),$(ECO_SYNTH_DIR))
+$(ECO_SYNTH_DIR)/$(DESIGN_TOP).v: $(ECO_SRC)/design.json FORCE
 	$(MAKE) --no-print-directory SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL)" synth
+endif
 
 # layout change on the routed release 1.0 database
 # the cones of the listed registers are copied from the patched netlist into release 1.0's routed layout, which
@@ -74,7 +78,7 @@ $(ECO_FLOW_DIR)/route.odb: $(ECO_FLOW_DIR)/route.sha
 	@mkdir -p $(ECO_FLOW_DIR)/logs $(ECO_REPORT_DIR)
 	STAGE_INPUT=$(ECO_BASE_DIR)/route.odb STAGE_OUTPUT=$(ECO_FLOW_DIR)/route STAGE_CORNERS="$(TIMING_CORNERS)" \
 	  REPORT_DIR=$(ECO_REPORT_DIR) ECO_EDITS=$(ECO_FLOW_DIR)/eco_edits.txt ECO_CHAINS=$(ECO_BASE_DIR)/reports/scan_chains.txt \
-	  ECO_BASE_SPEF=$(ECO_BASE_DIR)/route.spef \
+	  ECO_BASE_SPEF=$(ECO_BASE_DIR)/route.spef ECO_PREFIX=$(ECO_NAME)_ ECO_FEED_BUFFER=BUFx4_ASAP7_75t_R \
 	  $(call run_stage,flow/eco.tcl,$(ECO_FLOW_DIR)/logs/eco.log) || (tail -20 $(ECO_FLOW_DIR)/logs/eco.log; exit 1)
 	@grep -h '^[a-z]*: ' $(ECO_FLOW_DIR)/logs/eco.log | grep -v '^\(Error\|Warning\)' || true
 
@@ -97,3 +101,12 @@ eco-gds: $(ECO_DIR)/final.stamp
 
 eco-views: $(ECO_DIR)/final.stamp
 	$(eco_make) views
+
+# the project's own checks on the ECO's layout and patched sources
+.PHONY: eco-checks
+
+eco-checks: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory checks FINAL_DIR=$(ECO_FINAL_DIR) REPORT_DIR=$(ECO_REPORT_DIR) \
+	  CHECK_DIR=$(ECO_DIR)/checks CHECK_RTL="$(ECO_RTL)" GATE_SIM_RTL=$(ECO_SRC)/rtl \
+	  POWER_CASE=$(ECO_SRC)/tests/cases/workload
+

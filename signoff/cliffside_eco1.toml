@@ -1,17 +1,17 @@
-include = ["signoff/cliffside.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/cliffside.limits.toml", "signoff/power_sources.toml", "signoff/cliffside_eco1.frozen.toml"]
 design = "build/eco1/src/design.json"
 
 # ECO 1 (release 1.1) on the routed release 1.0 layout, whose sources are release 1.0's with the patches of
 # eco/eco1 applied, in build/eco1/src
 [vars]
-flow = "build/eco1/flow"
+flow = "build/eco1"
 
 # the seven-metal technology, derived from the kit by flow/platform.py, with the kit's cells
 [platform]
 lef = ["build/platform/asap7_tech_7m.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
 
 [files]
-synth = "build/eco1/synth/cliffside.v"
+synth = "$flow/synth/cliffside.v"
 def = "$flow/final/cliffside.def"
 gds = "$flow/final/cliffside.gds"
 
@@ -139,3 +139,30 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
+
+# the ECO's start: release 1.0's routed layout
+[frozen]
+start = "build/flow/final/cliffside.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# the ECO's own targets on the frozen figures, from its plan (607 copied gates, 34 flops and a few repair
+# buffers in; release 1.0's old read mux out) and the trial round of runs/eco1.rst, with about 10% margin
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 710
+
+[[goal]]
+figure = "cells_removed"
+max = 420
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2250

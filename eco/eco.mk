@@ -110,3 +110,11 @@ eco-checks: $(ECO_SRC)/design.json
 	  CHECK_DIR=$(ECO_DIR)/checks CHECK_RTL="$(ECO_RTL)" GATE_SIM_RTL=$(ECO_SRC)/rtl \
 	  POWER_CASE=$(ECO_SRC)/tests/cases/workload
 
+
+# picture of the die with the ECO's new logic in red and its new flops in yellow
+.PHONY: eco-picture
+
+eco-picture: eco-final
+	@mkdir -p doc/images
+	python3 scripts/eco_picture.py --def $(ECO_FINAL_DIR)/$(DESIGN_TOP).def --lefs $(CELL_LEFS) $(MACRO_LEFS) \
+	  --cells $(ECO_REPORT_DIR)/eco_added.rpt --flops $(ECO_REPORT_DIR)/eco_clocks.rpt --out doc/images/$(ECO_NAME)_area.png

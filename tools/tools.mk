@@ -15,6 +15,9 @@ run_viewer = QT_QPA_PLATFORM=offscreen $(VIEWER_TOOL) -no_init -no_splash -exit 
 # settings of the layout tool's own, sourced by every layout stage after the constraints
 LAYOUT_HOOK := tools/layout.tcl
 
+# timing repair of an ECO's new logic with the layout tool's own options, sourced by the ECO stage
+ECO_REPAIR_HOOK := tools/eco_repair.tcl
+
 # GDS: DEF, technology, LEFs, cell GDS files, cells allowed without a drawing, output, log
 STREAM_TOOL := klayout
 stream = $(STREAM_TOOL) -zz -r flow/stream.py -rd def=$(1) -rd tech=$(2) -rd lefs="$(3)" -rd gds="$(4)" -rd empty='$(5)' \

@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work with only the requirements and the plan at hand, and a
 second time by reading the plan against the requirements; a later table holds a fault of the plan that
 the first whole sign-off run found, and the last one the faults that the project's own checks and bench
-found in the RTL. A last table holds the review of three changes proposed for throughput. Each row of
-the others gives the failing case, its severity,
+found in the RTL. Two last tables hold the review of three changes proposed for throughput and the review of
+ECO 1 (release 1.1). Each row of the others gives the failing case, its severity,
 the fix now in the specification, and the test or run that covers it. Results of those tests are in the
 README and under runs/.
 
@@ -166,3 +166,54 @@ the change at hand. None was taken into the RTL.
          waits for no producer, from the whole                 still held on the copy, but it gains 0.04% (1.0136) at
          queue                                                 about 700 to 900 cells on the grant path
    ====  ==========================================  ========  ==========================================================
+
+ECO 1 (release 1.1)
+-------------------
+
+ECO 1 adds STATUS bit 4 and the UNCONVERGED count to the routed release 1.0 layout (runs/eco1.rst). Its
+definition was reviewed by working concrete cases through it, and the planned change (RTL, the cones to
+copy, placement, clock and scan hook-up) was then reviewed again, before its patch was written, with only
+the requirements, the interface specification and the plan at hand.
+
+.. table::
+
+   ====  ==========================================  ========  ==========================================  ==============================
+   id    failing case                                severity  fix                                         covered by
+   ====  ==========================================  ========  ==========================================  ==============================
+   E1    the chain nearest the new flops can be      serious   new flops go into chains 0 to 14 beside a   the layout stage's chain
+         chain 15, of clk_reg flops; a clk flop                flop of the same clock root; the stage      check, seen to fail on a chain
+         after one loses a bit in shift, which                 fails if any chain mixes clocks             file with a clk_reg flop in
+         neither shift timing nor the zero-delay                                                           chain 0; scan shift check on
+         scan simulation shows                                                                             the ECO layout
+   E2    a new counter hung on an enable gate's      serious   the new registers are written as SHOTS_OUT  equivalence against the
+         branch counts only when an access ends;               is, so no gate is inferred; each new flop   patched synthesis; the bench
+         one with its own gate on an ungated leaf              takes the clock of the patched synthesis    on the patched sources
+         counts every cycle                                    (all 34 on the plain gclk branch)
+   E3    a set at the transfer edge either ends      moderate  the transfer is taken into a flop first,    the bench's sweep of a clear
+         shot_out_ready's input delay at logic or              and the set and the count come one edge     in the cycle of a set (run
+         disagrees with the RTL by one cycle                   later, as SHOTS_OUT counts                  registers)
+   E4    repair resizes a 1.0 driver of new load,    moderate  repair adds new buffers only; the stage     frozen check of the ECO's
+         which then moves; the router also reroutes            restores any 1.0 cell that repair touched   configuration, and its goals
+         neighbouring nets                                     and fails if one still moved or changed     on the frozen figures
+                                                               size; the rerouted-net target comes from a
+                                                               trial round, with a margin
+   E5    with only lock, design and bench in CI, a   moderate  CI runs coverage and mutants on the ECO's   make test
+         mutant of the new logic lands green and               configuration too
+         shows up hours later
+   E6    the 1.0 bench fails on the patched RTL      serious   a bench and model patch in eco/eco1         the bench on the patched
+         (its ID check, the exact STATUS compare               predicts both fields, expects revision 1    sources; each new check seen
+         after the stripe of case contrast, 0x0007             and checks them in the existing runs        to fail on a hand-made mutant
+         as unmapped) and tests no new logic                                                               (runs/eco1.rst)
+   E7    cone inputs mapped to port nets put new     serious   an input port is taken behind its input     structure check (port buffers)
+         logic straight on shot_out_ready's port               buffer; output ports are no boundary, and   of the ECO's configuration
+         net, which fails the port buffer rule                 the cone is walked back to the register
+   E8    copied cells keep generated names that      moderate  copied cells and nets take the prefix       the stage fails on a name that
+         collide with unrelated 1.0 cells and nets             eco1\_                                      exists; equivalence
+   E9    a STATUS write outstanding when rst_reg_n   minor     the interface specification says that such  bench run reg_reset
+         falls can still complete in the core                  a write may have taken effect or not
+   E10   the ECO's configuration named a synthesis   minor     the configuration names the patched         equivalence of the ECO's
+         path that the make rules do not write                 synthesis where make eco-synth writes it    configuration
+   E11   the clock leaf was to be chosen before the  minor     new flops are placed on their data first,   clocks and clock_tree checks
+         new flop was placed                                   then join the leaf of a nearby 1.0 flop on  of the ECO's configuration
+                                                               the same clock root
+   ====  ==========================================  ========  ==========================================  ==============================

@@ -70,7 +70,7 @@ $(ECO_FLOW_DIR)/eco_edits.txt: $(ECO_FLOW_DIR)/cones.sha
 ECO_BASE_LAYOUT := $(addprefix $(ECO_BASE_DIR)/,route.odb route.spef reports/scan_chains.txt)
 
 $(ECO_FLOW_DIR)/route.sha: $(ECO_FLOW_DIR)/eco_edits.txt flow/eco.tcl flow/libraries.tcl flow/open.tcl flow/constraints.tcl \
-  flow/figures.tcl $(LAYOUT_HOOK) $(FUNC_SDC) $(PLATFORM_FILES) FORCE
+  flow/figures.tcl $(LAYOUT_HOOK) $(ECO_REPAIR_HOOK) $(FUNC_SDC) $(PLATFORM_FILES) FORCE
 	$(call eco_stamp,$(ECO_BASE_LAYOUT),SCAN_CHAINS SETUP_MARGIN HOLD_MARGIN ROUTED_HOLD_MARGIN HOLD_CELLS FILL_CELLS TAP_CELL \
 	  TIMING_CORNERS)
 
@@ -78,7 +78,7 @@ $(ECO_FLOW_DIR)/route.odb: $(ECO_FLOW_DIR)/route.sha
 	@mkdir -p $(ECO_FLOW_DIR)/logs $(ECO_REPORT_DIR)
 	STAGE_INPUT=$(ECO_BASE_DIR)/route.odb STAGE_OUTPUT=$(ECO_FLOW_DIR)/route STAGE_CORNERS="$(TIMING_CORNERS)" \
 	  REPORT_DIR=$(ECO_REPORT_DIR) ECO_EDITS=$(ECO_FLOW_DIR)/eco_edits.txt ECO_CHAINS=$(ECO_BASE_DIR)/reports/scan_chains.txt \
-	  ECO_BASE_SPEF=$(ECO_BASE_DIR)/route.spef ECO_PREFIX=$(ECO_NAME)_ ECO_FEED_BUFFER=BUFx4_ASAP7_75t_R \
+	  ECO_BASE_SPEF=$(ECO_BASE_DIR)/route.spef ECO_PREFIX=$(ECO_NAME)_ ECO_FEED_BUFFER=BUFx4_ASAP7_75t_R ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) \
 	  $(call run_stage,flow/eco.tcl,$(ECO_FLOW_DIR)/logs/eco.log) || (tail -20 $(ECO_FLOW_DIR)/logs/eco.log; exit 1)
 	@grep -h '^[a-z]*: ' $(ECO_FLOW_DIR)/logs/eco.log | grep -v '^\(Error\|Warning\)' || true
 

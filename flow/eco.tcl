@@ -153,6 +153,9 @@ foreach line $edits {
         error "eco: no master $master"
       }
       set inst [odb::dbInst_create $block $master_object [string map {[ \\[ ] \\]} $name]]
+      if {$inst eq "NULL"} {
+        error "eco: cell $name exists in the layout already"
+      }
       lappend new_cells $inst
       if {$twin ne ""} {
         lappend new_flops $inst
@@ -160,6 +163,9 @@ foreach line $edits {
     }
     net {
       set net [odb::dbNet_create $block [string map {[ \\[ ] \\]} [lindex $arguments 0]]]
+      if {$net eq "NULL"} {
+        error "eco: net [lindex $arguments 0] exists in the layout already"
+      }
     }
     connect {
       set rest [lassign $arguments name pin kind]
@@ -510,7 +516,8 @@ if {[llength $moved]} {
 # repair of the new logic
 # 1.0 cells are dont_touch, and so are the 1.0 nets that kept their pins, so that repair adds buffers and
 # sizes new cells only on the nets of the change
-# the repair also moves and resizes cells on paths that meet, which dont_touch and -skip_cell_moves prevent
+# the repair of timing also moves and resizes cells on paths that meet, so it runs from a hook that keeps
+# cells in place with the layout tool's own options
 foreach inst [$block getInsts] {
   if {[dict exists $base_cells [$inst getName]]} {
     $inst setDoNotTouch 1
@@ -577,10 +584,7 @@ set resized [resized_cells $base_cells]
 if {[llength $moved] || [llength $resized]} {
   error "eco: repair_design changed [llength $moved] release 1.0 cells' places and [llength $resized] cells' sizes"
 }
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -few_cells -skip_cell_moves -skip_pin_swap
-unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_cell_moves
-set_dont_use $::env(HOLD_CELLS)
+source $::env(ECO_REPAIR_HOOK)
 set feeds [expr {$feeds + [restore_base_cells $base_cells]}]
 legalize $base_cells
 check_placement -verbose

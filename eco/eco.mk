@@ -46,6 +46,8 @@ ECO_FINAL_DIR := $(ECO_DIR)/final
 ECO_VIEW_DIR := $(ECO_DIR)/views
 ECO_REGISTERS := shot_unconverged u_reg_file.unconverged u_reg_file.unconverged_count[*] u_reg_file.access_rdata[*]
 ECO_CONE_FLAGS ?=
+# setup margin of the new logic in ps, below release 1.0's worst slack of 20.2 ps on the flow's own wires
+ECO_SETUP_MARGIN := 10
 
 .PHONY: eco-route eco-final eco-gds eco-views
 
@@ -71,14 +73,14 @@ ECO_BASE_LAYOUT := $(addprefix $(ECO_BASE_DIR)/,route.odb route.spef reports/sca
 
 $(ECO_FLOW_DIR)/route.sha: $(ECO_FLOW_DIR)/eco_edits.txt flow/eco.tcl flow/libraries.tcl flow/open.tcl flow/constraints.tcl \
   flow/figures.tcl $(LAYOUT_HOOK) $(ECO_REPAIR_HOOK) $(FUNC_SDC) $(PLATFORM_FILES) FORCE
-	$(call eco_stamp,$(ECO_BASE_LAYOUT),SCAN_CHAINS SETUP_MARGIN HOLD_MARGIN ROUTED_HOLD_MARGIN HOLD_CELLS FILL_CELLS TAP_CELL \
+	$(call eco_stamp,$(ECO_BASE_LAYOUT),SCAN_CHAINS SETUP_MARGIN HOLD_MARGIN ROUTED_HOLD_MARGIN HOLD_CELLS FILL_CELLS TAP_CELL CLOCK_CLUSTER_SIZE ECO_SETUP_MARGIN \
 	  TIMING_CORNERS)
 
 $(ECO_FLOW_DIR)/route.odb: $(ECO_FLOW_DIR)/route.sha
 	@mkdir -p $(ECO_FLOW_DIR)/logs $(ECO_REPORT_DIR)
 	STAGE_INPUT=$(ECO_BASE_DIR)/route.odb STAGE_OUTPUT=$(ECO_FLOW_DIR)/route STAGE_CORNERS="$(TIMING_CORNERS)" \
 	  REPORT_DIR=$(ECO_REPORT_DIR) ECO_EDITS=$(ECO_FLOW_DIR)/eco_edits.txt ECO_CHAINS=$(ECO_BASE_DIR)/reports/scan_chains.txt \
-	  ECO_BASE_SPEF=$(ECO_BASE_DIR)/route.spef ECO_PREFIX=$(ECO_NAME)_ ECO_FEED_BUFFER=BUFx4_ASAP7_75t_R ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) \
+	  ECO_BASE_SPEF=$(ECO_BASE_DIR)/route.spef ECO_PREFIX=$(ECO_NAME)_ ECO_FEED_BUFFER=BUFx4_ASAP7_75t_R ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  $(call run_stage,flow/eco.tcl,$(ECO_FLOW_DIR)/logs/eco.log) || (tail -20 $(ECO_FLOW_DIR)/logs/eco.log; exit 1)
 	@grep -h '^[a-z]*: ' $(ECO_FLOW_DIR)/logs/eco.log | grep -v '^\(Error\|Warning\)' || true
 

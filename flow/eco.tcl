@@ -347,7 +347,18 @@ foreach inst [$block getInsts] {
   lappend base_flops [list $inst [clock_root [[$inst findITerm CLK] getNet]] {*}[center $inst]]
 }
 
-# new flops join the leaf net of the nearest 1.0 flop on the branch of their clock peer
+# new flops join the leaf net of the nearest 1.0 flop on the branch of their clock peer, among leaves that
+# hold fewer sinks than the tree's cluster size, so that no leaf buffer takes much more load than the tree
+# builder gave any of them
+proc sink_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
 set clock_lines {}
 foreach entry $clock_peers {
   lassign $entry name peer
@@ -361,7 +372,7 @@ foreach entry $clock_peers {
   set best ""
   foreach flop $base_flops {
     lassign $flop candidate candidate_root candidate_x candidate_y
-    if {$candidate_root ne $root} {
+    if {$candidate_root ne $root || [sink_count [[$candidate findITerm CLK] getNet]] >= $::env(CLOCK_CLUSTER_SIZE)} {
       continue
     }
     set distance [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]
@@ -369,6 +380,9 @@ foreach entry $clock_peers {
       set best $candidate
       set best_distance $distance
     }
+  }
+  if {$best eq ""} {
+    error "eco: no leaf of [lindex $root 1] near $name has room for another sink"
   }
   set leaf [[$best findITerm CLK] getNet]
   [$inst findITerm CLK] connect $leaf
@@ -585,6 +599,8 @@ if {[llength $moved] || [llength $resized]} {
   error "eco: repair_design changed [llength $moved] release 1.0 cells' places and [llength $resized] cells' sizes"
 }
 source $::env(ECO_REPAIR_HOOK)
+eco_repair_setup $::env(ECO_SETUP_MARGIN)
+eco_repair_hold $::env(HOLD_MARGIN)
 set feeds [expr {$feeds + [restore_base_cells $base_cells]}]
 legalize $base_cells
 check_placement -verbose
@@ -622,20 +638,34 @@ global_route -end_incremental
 set violations_file $reports/route_drc.rpt
 detailed_route -output_drc $violations_file
 
-# hold on the routed wires, as the route stage checks it
+# setup and hold on the routed wires
+# the new logic is repaired before routing on estimated wires, which read the counter's carry path 25 ps
+# better than its routed wires in the first trial with the cluster limit, so a miss on the extracted wires
+# gets a second round of repair, as the route stage does for hold. The ECO's setup margin is kept below
+# release 1.0's worst slack, so that the repair has no 1.0 path to work on
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(STAGE_OUTPUT)_unfilled.spef
 foreach scene [sta::scenes] {
   read_spef -corner [$scene name] $::env(STAGE_OUTPUT)_unfilled.spef
 }
+set routed_setup [sta::worst_slack -max]
 set routed_hold [sta::worst_slack -min]
-puts "eco: worst hold slack on the routed wires [format %.1f $routed_hold] ps"
-if {$routed_hold < $::env(ROUTED_HOLD_MARGIN)} {
+puts "eco: worst setup slack on the routed wires [format %.1f $routed_setup] ps, hold [format %.1f $routed_hold] ps"
+if {$routed_setup < $::env(ECO_SETUP_MARGIN) || $routed_hold < $::env(ROUTED_HOLD_MARGIN)} {
   global_route -start_incremental
-  unset_dont_use $::env(HOLD_CELLS)
-  repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -skip_cell_moves
-  set_dont_use $::env(HOLD_CELLS)
+  if {$routed_setup < $::env(ECO_SETUP_MARGIN)} {
+    eco_repair_setup $::env(ECO_SETUP_MARGIN)
+  }
+  if {$routed_hold < $::env(ROUTED_HOLD_MARGIN)} {
+    eco_repair_hold $::env(ROUTED_HOLD_MARGIN)
+  }
+  set feeds [expr {$feeds + [restore_base_cells $base_cells]}]
   legalize $base_cells
+  set moved [moved_cells $base_cells]
+  set resized [resized_cells $base_cells]
+  if {[llength $moved] || [llength $resized]} {
+    error "eco: the routed repair changed [llength $moved] release 1.0 cells' places and [llength $resized] cells' sizes"
+  }
   global_route -end_incremental
   detailed_route -output_drc $violations_file
 }

@@ -447,6 +447,26 @@ ports have 2.0 ns outside against their chain's clock. The 24 SRAM macros are ou
 block holds no memory test logic. Only the functional and shift modes are constrained, so capture is not
 timed.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, which adds STATUS bit 4 (``unconverged``), the UNCONVERGED count at
+0x0007 and the revision field of ID (bits 11:8, 1 in release 1.1). The interface specification gives the
+fields. Software tells the releases apart by the revision field.
+
+The change was made on release 1.0's routed layout (runs/eco1.rst), so nothing at the boundary moves. The
+outline, every signal and supply pin, the pin order and the placement of every release 1.0 cell are
+unchanged, and the abstract LEF of release 1.1 equals that of release 1.0 byte for byte. The supply grid
+was not touched. The timing views and hand-off constraints are written again from the ECO's layout, and
+its clock trees, whose cells and places are unchanged, carry 34 more sinks and some rerouted wires. At SS
+the reference register of the hand-off constraints now sees ``clk`` at 265.2 ps early and 310.5 ps late
+(release 1.0: 265.8 ps and 309.4 ps) and ``clk_reg`` at 117.0 ps and 138.6 ps (118.6 ps and 137.1 ps),
+so every port delay moves by less than 2 ps. A chip that was timed against release 1.0's views should be
+timed again against release 1.1's, which are committed in ``views/eco1``.
+
+The new flops all joined scan chain 13, which now holds 1,819 flops, so a full load takes 1,819 shift
+cycles. The other chains are as in release 1.0.
+
 Open items
 ----------
 

@@ -402,6 +402,12 @@ candidate pipeline, the crossbar's operand selection and the lanes' accumulators
                                                           26,860 flops.
    ====================  ==============  ===============  ================================================================
 
+Release 1.1 adds 34 flops to reg_file and the top level (the UNCONVERGED count, the sticky bit and the
+registered output transfer) and widens the read mux of reg_file. It was made on the routed layout of
+release 1.0 as ECO 1, which added 646 cells and removed 384 (runs/eco1.rst). A synthesis of the patched
+RTL gives 110,123 logic cells and 26,894 flops, but the ECO's netlist is release 1.0's with only the
+changed registers' cones replaced.
+
 Floorplan
 ---------
 

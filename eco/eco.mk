@@ -60,7 +60,8 @@ define eco_stamp
 endef
 
 ifneq ($(FLOW_DIR),$(ECO_FLOW_DIR))
-$(ECO_FLOW_DIR)/cones.sha: $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v scripts/eco_cones.py FORCE
+# release 1.0's routed layout is built first where it is missing, without dating the ECO against it
+$(ECO_FLOW_DIR)/cones.sha: $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v scripts/eco_cones.py FORCE | $(ECO_BASE_DIR)/route.odb
 	$(call eco_stamp,$(ECO_BASE_SYNTH),ECO_REGISTERS ECO_CONE_FLAGS)
 
 $(ECO_FLOW_DIR)/eco_edits.txt: $(ECO_FLOW_DIR)/cones.sha

@@ -4,8 +4,8 @@ Run table
 One row a run and stage: setup at SS (func), hold at SS and FF, on estimated wires up to global routing
 and on extracted wires after detailed routing. Run records: runs/layout_to_gds.rst (interim netlist, R1
 to R5), runs/sizing.rst, runs/throughput.rst, runs/timing.rst, runs/signoff_first.rst, runs/rtl_freeze.rst
-runs/signoff_r9.rst, runs/signoff_r10.rst, runs/signoff_r11.rst, runs/signoff_r12.rst, runs/clock_tree.rst
-and runs/signoff_r13.rst.
+runs/signoff_r9.rst, runs/signoff_r10.rst, runs/signoff_r11.rst, runs/signoff_r12.rst, runs/clock_tree.rst,
+runs/signoff_r13.rst and runs/eco1.rst.
 
 .. table::
 
@@ -50,6 +50,7 @@ and runs/signoff_r13.rst.
    R13    d0c51bc      clock tree    met       0            0 / 0       --        --     123,604   20,163.5
    R13    d0c51bc      global route  met       0            0 / 0       0         --     125,896   20,309.6
    R13    d0c51bc      route         met       0            0 / 0       0         0      125,896   20,309.6
+   R14    ECO 1        ECO route     met       0            0 / 0       0         0      126,158   20,342.2
    =====  ===========  ============  ========  ===========  ==========  ========  =====  ========  ===========
 
 The R1 to R5 rows are on copies of the RTL taken while it was being written, and judge the stages, not the
@@ -96,3 +97,9 @@ has 287.6 ps of clk insertion at SS and 127.8 ps for clk_reg, and the worst hold
 is 10.1 ps. The worst setup path in the flow moved to lane 4's kernel to its weight_part, with the same
 clock arrivals as in R12, as repair sized the data path differently. Synthesis through the GDS and the
 views took about 12 minutes at six threads (runs/signoff_r13.rst).
+
+R14 is ECO 1 (release 1.1, runs/eco1.rst): the patched RTL's changed cones copied into R13's routed
+database by the ECO stage, with 646 cells added, 384 removed and none moved, and 1,397 nets routed again
+incrementally. Its worst setup slack on the flow's own wires is 15.0 ps at SS (R13: 20.2 ps) and its hold
+slack 10.1 ps at FF, as R13's.
+

@@ -45,6 +45,25 @@ The SRAM macros have a typical-only Liberty view, so the slack of paths that tou
 the drop are estimates, as sign-off notes. No port arc of the block's own Liberty views passes through a
 macro, so those views rest on the cells' corner views alone.
 
+**Release 1.1** adds STATUS bit 4 (`unconverged`, sticky), the UNCONVERGED count at 0x0007 and the
+revision field of ID (1), as the interface specification gives them. It was made as ECO 1 on release 1.0's
+routed layout, which stays buildable as it is (`make release-1.0`, `make signoff-1.0`). The RTL, bench and
+model changes are patches in eco/eco1 that make applies to a copy under build/eco1, and the layout change is
+the scripted stage flow/eco.tcl, with its own sign-off configuration signoff/cliffside_eco1.toml
+(runs/eco1.rst, design review E1 to E11).
+
+ECO 1's layout (run R14, from commit 6bfd1d1, made on the working tree and not yet from a clean
+checkout) added 646 cells and removed 384, moved or resized none of release 1.0's, and rerouted 2,017
+nets, all within its goals. Its sign-off, `signoff run signoff/cliffside_eco1.toml`, passed 28 checks,
+frozen and equivalence with the patched synthesis among them, with setup +29.2 ps at SS, hold +9.0 ps at
+FF, 195.3 mW and 1.875% drop. It ended `SIGNOFF FAIL` on the record alone, since it ran without
+`--record`, and with mutants and the throughput goal open as in release 1.0; all three are on the pending
+list. The project's eight own checks pass on the ECO layout. The pins and the abstract LEF are those of
+release 1.0. The release run of 1.1 from a clean checkout has not been made yet, so **release 1.1 is not
+signed off** (runs/eco1.rst).
+
+![ECO 1 cells](doc/images/eco1_area.png)
+
 ## Documents
 
 | document | contents |
@@ -63,18 +82,21 @@ The test command, which CI runs on every landing, is
     make test
 
 It runs the model's own tests, checks that the committed cases equal a fresh generation, runs the
-sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement
-and scan stitching with its constraint, placement and supply checks, the equivalence check of that
-netlist against the RTL, the early sign-off on the placed design, and the floorplan and scan check. The
-independent steps run side by side with pinned thread counts (about 17 minutes on a clean clone). It
-prints one line a step and a closing `N passed, N failed` line.
+sign-off command's lock, design, bench, coverage and mutant checks for release 1.0 and, on the patched
+sources, for ECO 1, the flow through global placement and scan stitching with its constraint, placement
+and supply checks, the equivalence check of that netlist against the RTL, the early sign-off on the placed
+design, and the floorplan and scan check. The independent steps run side by side with pinned thread counts
+(17 min 35 s on a clean clone of cedd194, against an aim of 20 minutes). It prints one line a step and a closing
+`N passed, N failed` line.
 
 `make views` builds the routed block and the hand-off set into build/flow/views: the GDS, the routed
 netlist, the abstract LEF, and at SS, TT and FF a Liberty timing view, the SPEF and a standalone SDC for
 each mode, whose port delays are plain numbers against the clocks. The abstract LEF and the Liberty views
-are also committed in views/, and sign-off checks that a rebuild equals them. `make signoff` builds the
-views, runs the whole sign-off (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) and then the
-project's own checks. `make sizing` counts cells and flops by unit, and `make throughput` counts where the
+are also committed in views/, and sign-off checks that a rebuild equals them. `make eco-views` builds
+ECO 1 on the routed release 1.0 database and writes the same set into build/eco1/views (committed in
+views/eco1). `make signoff` builds both, runs the whole sign-off of release 1.0 and of ECO 1 side by side
+(`SIGNOFF_FLAGS=--record` renews runs/signoff.csv), and then the project's own checks on both layouts
+(`make checks`, `make eco-checks`); `make signoff-1.0` signs off release 1.0 alone. `make sizing` counts cells and flops by unit, and `make throughput` counts where the
 workload's idle lane cycles go. The flow runs at six threads (`THREADS` in flow/config.mk), and its
 results repeat exactly at that count. build/ is the build folder; a developer may make it a link to a
 folder elsewhere.
@@ -97,7 +119,8 @@ for pictures, KLayout for the GDS, Verilator for the bench, and the ASAP7 kit un
 | flow/ | layout stages (OpenROAD Tcl) and their Python helpers, flow/config.mk |
 | scripts/ | the project's own checks and helpers |
 | signoff/ | the sign-off configuration, the locked limits, the pending list |
-| views/ | the abstract LEF and the Liberty views, as `make views` writes them |
+| views/ | the abstract LEF and the Liberty views, as `make views` writes them, and ECO 1's in views/eco1 |
+| eco/ | ECO 1's patches and its make include |
 | tools/ | everything that names the installed tools |
 
 ## Status
@@ -122,8 +145,10 @@ each with its figure:
   "Clock gating" section (`make check-clock-gating`) stands in, and catches four of the five on hand
   copies of the RTL (runs/mutants.rst).
 - the bench's own misses (rows bench_*): the lane sums above 2^33 that no run reaches, two mutant kills
-  that rest on cycle timing, and the two parts of the dose pipeline's busy term, which no run tells
-  apart. The sign-off command takes one list of open items and stops when a second stands beside it, so
+  that rest on cycle timing, the two parts of the dose pipeline's busy term, which no run tells apart,
+  and, for release 1.1, the wrap of the UNCONVERGED count past 2^32.
+- for ECO 1, the same mutant and throughput rows under its own configuration's name, and its record,
+  which the release run of 1.1 will write. The sign-off command takes one list of open items and stops when a second stands beside it, so
   these stand in signoff/pending and not in a list of the bench's own.
 
 The project's own checks (scripts/checks.mk) measure what the sign-off command does not: the scan shift

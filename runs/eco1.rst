@@ -109,8 +109,9 @@ On release 1.0's RTL six runs fail (ID, UNCONVERGED and STATUS compares). Three 
 patched RTL were each caught: a clear that wins over a set (registers), a count that the core reset does
 not clear (core_reset, both_resets), and a count of words offered but not taken (stalls, reg_reset,
 registers). The wrap of the count past 2^32 is not reached in any run and stands on the pending list
-(``bench_unconverged_wrap``). The checks that a write to UNCONVERGED is ignored and that writes of 0 or
-other bits leave bit 4 were not seen to fail on a mutant.
+(``bench_unconverged_wrap``). Two more hand-made mutants, a write to UNCONVERGED that clears the count and
+a STATUS write that clears bit 4 whatever its data, each failed run registers ("UNCONVERGED after writing
+ones", "STATUS after writing 0"), so every new check has been seen to fail.
 
 The command's mutant check on the patched sources drew the same 30 and 20 mutants as on release 1.0, none
 of them in the new logic, and gave the same result, 25 of 30 with the five survivors of release 1.0's

@@ -121,3 +121,19 @@ eco-picture: eco-final
 	@mkdir -p doc/images
 	python3 scripts/eco_picture.py --def $(ECO_FINAL_DIR)/$(DESIGN_TOP).def --lefs $(CELL_LEFS) $(MACRO_LEFS) \
 	  --cells $(ECO_REPORT_DIR)/eco_added.rpt --flops $(ECO_REPORT_DIR)/eco_clocks.rpt --out doc/images/$(ECO_NAME)_area.png
+
+# the register test's exact-edge trials at each of the 63 clk_reg phases that the bench's seeds give; the
+# sign-off bench runs it at one phase (seed 9), since its runs are limited to twelve
+ECO_SWEEP_DIR := $(ECO_DIR)/phase_sweep
+ECO_SWEEP_THREADS ?= 3
+.PHONY: eco-phase-sweep
+$(ECO_SWEEP_DIR)/obj/bench: $(ECO_SRC)/design.json
+	@mkdir -p $(ECO_SWEEP_DIR)
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal --x-initial unique --x-assign unique \
+	  -j $(ECO_SWEEP_THREADS) --build-jobs $(ECO_SWEEP_THREADS) --top-module $(BENCH_TOP) -Mdir $(ECO_SWEEP_DIR)/obj -o bench \
+	  $(ECO_RTL) $(patsubst %,$(ECO_SRC)/%,$(BENCH_MODELS)) \
+	  $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["bench"]["files"]))') \
+	  > $(ECO_SWEEP_DIR)/build.log 2>&1 || (tail -20 $(ECO_SWEEP_DIR)/build.log; exit 1)
+eco-phase-sweep: $(ECO_SWEEP_DIR)/obj/bench
+	python3 scripts/eco_phase_sweep.py --bench $< --cases $(ECO_SRC)/tests/cases --out $(ECO_SWEEP_DIR)/runs \
+	  --jobs $(ECO_SWEEP_THREADS)

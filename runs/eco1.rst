@@ -113,6 +113,16 @@ registers). The wrap of the count past 2^32 is not reached in any run and stands
 a STATUS write that clears bit 4 whatever its data, each failed run registers ("UNCONVERGED after writing
 ones", "STATUS after writing 0"), so every new check has been seen to fail.
 
+The sign-off bench runs the exact-edge trials at one clk_reg phase, that of run registers (seed 9,
+0.229 ns). ``make eco-phase-sweep`` (``scripts/eco_phase_sweep.py``) runs test registers at seeds 1 to 63,
+which give each of the bench's 63 clk_reg phases once (0 to 8 whole clk periods, and seven fractions from
+0.100 to 0.357 of one), and passes only if every run ends ``BENCH PASS`` with its phase and edge lines.
+On the patched sources of commit a7be623 all 63 passed in 2 min 43 s at three threads, and each found the
+read data taken at the edge of a word moved at offset 7: across that range the phase does not move the
+edge at which the clear meets the set. With the mutant whose clear wins over a set, all 63 failed. The
+bench does not try phases closer than 0.1 ns to a clk edge, where the request's synchronizer may take one
+edge more.
+
 The command's mutant check on the patched sources drew the same 30 and 20 mutants as on release 1.0, none
 of them in the new logic, and gave the same result, 25 of 30 with the five survivors of release 1.0's
 row, whose proofs again gave empty or combinational logs. Its row ``cliffside_eco1:mutants:all`` starts

@@ -96,7 +96,8 @@ are also committed in views/, and sign-off checks that a rebuild equals them. `m
 ECO 1 on the routed release 1.0 database and writes the same set into build/eco1/views (committed in
 views/eco1). `make signoff` builds both, runs the whole sign-off of release 1.0 and of ECO 1 side by side
 (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv), and then the project's own checks on both layouts
-(`make checks`, `make eco-checks`); `make signoff-1.0` signs off release 1.0 alone. `make sizing` counts cells and flops by unit, and `make throughput` counts where the
+(`make checks`, `make eco-checks`); `make signoff-1.0` signs off release 1.0 alone. `make eco-phase-sweep` runs the
+register test of release 1.1 at each of the bench's 63 clk_reg phases (runs/eco1.rst). `make sizing` counts cells and flops by unit, and `make throughput` counts where the
 workload's idle lane cycles go. The flow runs at six threads (`THREADS` in flow/config.mk), and its
 results repeat exactly at that count. build/ is the build folder; a developer may make it a link to a
 folder elsewhere.

@@ -137,3 +137,17 @@ $(ECO_SWEEP_DIR)/obj/bench: $(ECO_SRC)/design.json
 eco-phase-sweep: $(ECO_SWEEP_DIR)/obj/bench
 	python3 scripts/eco_phase_sweep.py --bench $< --cases $(ECO_SRC)/tests/cases --out $(ECO_SWEEP_DIR)/runs \
 	  --jobs $(ECO_SWEEP_THREADS)
+
+# the register file's counters driven past 2^32 events cycle by cycle (about 6 minutes), which no bench run
+# reaches; the test is tb/counter_wrap.cpp of the bench patches
+ECO_WRAP_DIR := $(ECO_DIR)/counter_wrap
+.PHONY: eco-counter-wrap
+$(ECO_WRAP_DIR)/obj/counter_wrap: $(ECO_SRC)/design.json
+	@mkdir -p $(ECO_WRAP_DIR)
+	verilator --cc --exe --build -O3 -CFLAGS -O2 -j $(ECO_SWEEP_THREADS) --top-module reg_file -Mdir $(ECO_WRAP_DIR)/obj \
+	  -o counter_wrap $(filter %/cliffside_pkg.sv %/reg_file.sv,$(ECO_RTL)) $(ECO_SRC)/tb/counter_wrap.cpp \
+	  > $(ECO_WRAP_DIR)/build.log 2>&1 || (tail -20 $(ECO_WRAP_DIR)/build.log; exit 1)
+eco-counter-wrap: $(ECO_WRAP_DIR)/obj/counter_wrap
+	@$< > $(ECO_WRAP_DIR)/counter_wrap.log 2>&1 < /dev/null; status=$$?; cat $(ECO_WRAP_DIR)/counter_wrap.log; \
+	  [ $$status -eq 0 ] && [ "$$(tail -1 $(ECO_WRAP_DIR)/counter_wrap.log)" = "COUNTER WRAP PASS" ] && \
+	  ! grep -q '^ERROR' $(ECO_WRAP_DIR)/counter_wrap.log

@@ -108,8 +108,7 @@ All twelve runs pass on the patched sources in about 11 s together, and the mode
 On release 1.0's RTL six runs fail (ID, UNCONVERGED and STATUS compares). Three hand-made mutants of the
 patched RTL were each caught: a clear that wins over a set (registers), a count that the core reset does
 not clear (core_reset, both_resets), and a count of words offered but not taken (stalls, reg_reset,
-registers). The wrap of the count past 2^32 is not reached in any run and stands on the pending list
-(``bench_unconverged_wrap``). Two more hand-made mutants, a write to UNCONVERGED that clears the count and
+registers). Two more hand-made mutants, a write to UNCONVERGED that clears the count and
 a STATUS write that clears bit 4 whatever its data, each failed run registers ("UNCONVERGED after writing
 ones", "STATUS after writing 0"), so every new check has been seen to fail.
 
@@ -122,6 +121,16 @@ read data taken at the edge of a word moved at offset 7: across that range the p
 edge at which the clear meets the set. With the mutant whose clear wins over a set, all 63 failed. The
 bench does not try phases closer than 0.1 ns to a clk edge, where the request's synchronizer may take one
 edge more.
+
+No bench run moves 2^32 words, so the wrap of the counts is tested apart. The bench patch
+``eco/eco1/wrap.patch`` adds ``tb/counter_wrap.cpp``, a C++ harness around the patched register file
+alone, and ``make eco-counter-wrap`` builds and runs it: every counter that the register port reads
+(SHOTS_IN, SHOTS_OUT and UNCONVERGED at one event a cycle, TERMS at fifteen) is driven cycle by cycle, with
+no state forced, for 2^32 - 1 cycles and then six more, and read through the access interface after each
+leg (0xffffffff and 0xfffffff1, then 5 and 75), with STATUS bit 4 clear after reset and held across the
+wrap. It passed on the patched sources in 5 min 32 s. A copy of the register file whose UNCONVERGED count
+saturates at 0xffffffff failed it ("UNCONVERGED reads 0xffffffff, expected 0x00000005"). The lines of
+SHOTS_IN, SHOTS_OUT and TERMS are those of release 1.0, which the patch leaves as they are.
 
 The command's mutant check on the patched sources drew the same 30 and 20 mutants as on release 1.0, none
 of them in the new logic, and gave the same result, 25 of 30 with the five survivors of release 1.0's
@@ -218,5 +227,4 @@ Not run or not checked
 - The release run of 1.1: ``make signoff`` from a clean checkout with build/ empty, which rebuilds release
   1.0 and the ECO and signs off both side by side, then runs the own checks on both.
 - Release 1.0's configuration was not signed off again in this series; its inputs did not change.
-- The count past 2^32 (``bench_unconverged_wrap``), and the mutant check on the new logic, in which the
-  command's draw holds no mutant.
+- The mutant check on the new logic, in which the command's draw holds no mutant.

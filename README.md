@@ -146,8 +146,9 @@ each with its figure:
   "Clock gating" section (`make check-clock-gating`) stands in, and catches four of the five on hand
   copies of the RTL (runs/mutants.rst).
 - the bench's own misses (rows bench_*): the lane sums above 2^33 that no run reaches, two mutant kills
-  that rest on cycle timing, the two parts of the dose pipeline's busy term, which no run tells apart,
-  and, for release 1.1, the wrap of the UNCONVERGED count past 2^32.
+  that rest on cycle timing, and the two parts of the dose pipeline's busy term, which no run tells apart.
+  The wrap of the register counts past 2^32, which no bench run reaches either, is tested on the register
+  file alone by `make eco-counter-wrap` (runs/eco1.rst).
 - for ECO 1, the same mutant and throughput rows under its own configuration's name, and its record,
   which the release run of 1.1 will write. The sign-off command takes one list of open items and stops when a second stands beside it, so
   these stand in signoff/pending and not in a list of the bench's own.

@@ -477,7 +477,7 @@ open, both on the pending list, and three gaps in the testbench stand with them 
   terms an update, about 75.8 M shots/s at 1.0 GHz.
 - the mutant bar over all modules, 25 of 30 against 26. The five survivors change only the root clock
   gate's enable, which the ports show only as power, and the project's own check of the gating stands in.
-- bit 33 of the lane accumulators, which no bench run reaches.
+- bit 33 of the lane accumulators, which no chip run reaches; one lane alone is tested past 2^33.
 - two mutant kills that rest on cycle timing in the arbiter and the crossbar.
 - the two parts of the dose pipeline's busy term, which no bench run tells apart.
 

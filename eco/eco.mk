@@ -151,3 +151,17 @@ eco-counter-wrap: $(ECO_WRAP_DIR)/obj/counter_wrap
 	@$< > $(ECO_WRAP_DIR)/counter_wrap.log 2>&1 < /dev/null; status=$$?; cat $(ECO_WRAP_DIR)/counter_wrap.log; \
 	  [ $$status -eq 0 ] && [ "$$(tail -1 $(ECO_WRAP_DIR)/counter_wrap.log)" = "COUNTER WRAP PASS" ] && \
 	  ! grep -q '^ERROR' $(ECO_WRAP_DIR)/counter_wrap.log
+
+# one kernel lane's sum driven past 2^33 by terms of the largest size on one tag, which no bench run reaches;
+# the lane is release 1.0's, and the test is tb/lane_sum.cpp of the bench patches
+ECO_LANE_DIR := $(ECO_DIR)/lane_sum
+.PHONY: eco-lane-sum
+$(ECO_LANE_DIR)/obj/lane_sum: $(ECO_SRC)/design.json
+	@mkdir -p $(ECO_LANE_DIR)
+	verilator --cc --exe --build -O3 -CFLAGS -O2 -Wno-fatal -j $(ECO_SWEEP_THREADS) --top-module kernel_lane -Mdir $(ECO_LANE_DIR)/obj \
+	  -o lane_sum $(filter %/cliffside_pkg.sv %/kernel_lane.sv %/sram_256x32.sv,$(ECO_RTL)) $(ECO_SRC)/tb/models/fakeram7_256x32.sv \
+	  $(ECO_SRC)/tb/lane_sum.cpp > $(ECO_LANE_DIR)/build.log 2>&1 || (tail -20 $(ECO_LANE_DIR)/build.log; exit 1)
+eco-lane-sum: $(ECO_LANE_DIR)/obj/lane_sum
+	@$< > $(ECO_LANE_DIR)/lane_sum.log 2>&1 < /dev/null; status=$$?; cat $(ECO_LANE_DIR)/lane_sum.log; \
+	  [ $$status -eq 0 ] && [ "$$(tail -1 $(ECO_LANE_DIR)/lane_sum.log)" = "LANE SUM PASS" ] && \
+	  ! grep -q '^ERROR' $(ECO_LANE_DIR)/lane_sum.log

@@ -132,6 +132,14 @@ wrap. It passed on the patched sources in 5 min 32 s. A copy of the register fil
 saturates at 0xffffffff failed it ("UNCONVERGED reads 0xffffffff, expected 0x00000005"). The lines of
 SHOTS_IN, SHOTS_OUT and TERMS are those of release 1.0, which the patch leaves as they are.
 
+In the same way ``eco/eco1/lane_sum.patch`` adds ``tb/lane_sum.cpp``, a harness around one kernel lane
+(release 1.0's, which the patches leave as it is), and ``make eco-lane-sum`` runs it in under a second:
+with table word 0 at 0xffff and terms of a 255 x 255 neighbor at dose 4095 (266,273,280 each), one term
+is read alone, and after a clear 40 terms on one tag are read cycle by cycle as whole multiples of it; the
+sum passes 2^33 at the 33rd and ends at 10,650,931,200, and another tag reads 0. A copy whose bit 33 of
+the accumulator is held at 0 failed it ("sum 197083648 is no whole number of terms up to 33"). No chip run
+reaches such a sum, so the dose update's use of bit 33 stays on the pending list (``bench_lane_sum``).
+
 The command's mutant check on the patched sources drew the same 30 and 20 mutants as on release 1.0, none
 of them in the new logic, and gave the same result, 25 of 30 with the five survivors of release 1.0's
 row, whose proofs again gave empty or combinational logs. Its row ``cliffside_eco1:mutants:all`` starts

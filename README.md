@@ -145,7 +145,8 @@ each with its figure:
   so the row's reason starts with `tool:`. The project's own check of the interface specification's
   "Clock gating" section (`make check-clock-gating`) stands in, and catches four of the five on hand
   copies of the RTL (runs/mutants.rst).
-- the bench's own misses (rows bench_*): the lane sums above 2^33 that no run reaches, two mutant kills
+- the bench's own misses (rows bench_*): the lane sums above 2^33 that no chip run reaches (one lane
+  alone is driven past 2^33 by `make eco-lane-sum`), two mutant kills
   that rest on cycle timing, and the two parts of the dose pipeline's busy term, which no run tells apart.
   The wrap of the register counts past 2^32, which no bench run reaches either, is tested on the register
   file alone by `make eco-counter-wrap` (runs/eco1.rst).

@@ -479,6 +479,6 @@ open, both on the pending list, and three gaps in the testbench stand with them 
   gate's enable, which the ports show only as power, and the project's own check of the gating stands in.
 - bit 33 of the lane accumulators, which no chip run reaches; one lane alone is tested past 2^33.
 - two mutant kills that rest on cycle timing in the arbiter and the crossbar.
-- the two parts of the dose pipeline's busy term, which no bench run tells apart.
+- the two parts of the dose pipeline's busy term, which no chip run tells apart; the unit alone does.
 
 None of these changes the pins, the supply connection or the boundary timing given here.

@@ -165,3 +165,20 @@ eco-lane-sum: $(ECO_LANE_DIR)/obj/lane_sum
 	@$< > $(ECO_LANE_DIR)/lane_sum.log 2>&1 < /dev/null; status=$$?; cat $(ECO_LANE_DIR)/lane_sum.log; \
 	  [ $$status -eq 0 ] && [ "$$(tail -1 $(ECO_LANE_DIR)/lane_sum.log)" = "LANE SUM PASS" ] && \
 	  ! grep -q '^ERROR' $(ECO_LANE_DIR)/lane_sum.log
+
+# the dose update's busy term compared cycle by cycle with the updates inside the unit, which in the chip
+# the root gate's hold hides; the unit is release 1.0's, and the test is tb/dose_busy.cpp of the bench patches
+ECO_BUSY_DIR := $(ECO_DIR)/dose_busy
+.PHONY: eco-dose-busy eco-units
+$(ECO_BUSY_DIR)/obj/dose_busy: $(ECO_SRC)/design.json
+	@mkdir -p $(ECO_BUSY_DIR)
+	verilator --cc --exe --build -O3 -CFLAGS -O2 -Wno-fatal -j $(ECO_SWEEP_THREADS) --top-module dose_update -Mdir $(ECO_BUSY_DIR)/obj \
+	  -o dose_busy $(filter %/cliffside_pkg.sv %/dose_update.sv,$(ECO_RTL)) $(ECO_SRC)/tb/dose_busy.cpp \
+	  > $(ECO_BUSY_DIR)/build.log 2>&1 || (tail -20 $(ECO_BUSY_DIR)/build.log; exit 1)
+eco-dose-busy: $(ECO_BUSY_DIR)/obj/dose_busy
+	@$< > $(ECO_BUSY_DIR)/dose_busy.log 2>&1 < /dev/null; status=$$?; cat $(ECO_BUSY_DIR)/dose_busy.log; \
+	  [ $$status -eq 0 ] && [ "$$(tail -1 $(ECO_BUSY_DIR)/dose_busy.log)" = "DOSE BUSY PASS" ] && \
+	  ! grep -q '^ERROR' $(ECO_BUSY_DIR)/dose_busy.log
+
+# the phase sweep and the three unit tests, one after another (about 9 minutes)
+eco-units: eco-phase-sweep eco-counter-wrap eco-lane-sum eco-dose-busy

@@ -140,6 +140,15 @@ sum passes 2^33 at the 33rd and ends at 10,650,931,200, and another tag reads 0.
 the accumulator is held at 0 failed it ("sum 197083648 is no whole number of terms up to 33"). No chip run
 reaches such a sum, so the dose update's use of bit 33 stays on the pending list (``bench_lane_sum``).
 
+``eco/eco1/dose_busy.patch`` adds ``tb/dose_busy.cpp``, a harness around the dose update (release 1.0's),
+and ``make eco-dose-busy`` runs it: busy must be high in each cycle in which an update is in one of the
+five stages or offered at the output, and low otherwise, compared cycle by cycle over isolated updates,
+pairs with gaps of 1 to 8 cycles and a random stream (2,209 cycles). It passed, and each of the two parts
+of the busy term tied off on a copy failed it (146 mismatches without the output bit, 923 without the
+stage bits). In the chip the root gate's four-cycle hold still hides the loss of either part, so the
+chip bench's gap stays on the pending list (``bench_gate_busy_parts``). ``make eco-units`` runs the phase
+sweep and the three harnesses one after another.
+
 The command's mutant check on the patched sources drew the same 30 and 20 mutants as on release 1.0, none
 of them in the new logic, and gave the same result, 25 of 30 with the five survivors of release 1.0's
 row, whose proofs again gave empty or combinational logs. Its row ``cliffside_eco1:mutants:all`` starts

@@ -96,8 +96,9 @@ are also committed in views/, and sign-off checks that a rebuild equals them. `m
 ECO 1 on the routed release 1.0 database and writes the same set into build/eco1/views (committed in
 views/eco1). `make signoff` builds both, runs the whole sign-off of release 1.0 and of ECO 1 side by side
 (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv), and then the project's own checks on both layouts
-(`make checks`, `make eco-checks`); `make signoff-1.0` signs off release 1.0 alone. `make eco-phase-sweep` runs the
-register test of release 1.1 at each of the bench's 63 clk_reg phases (runs/eco1.rst). `make sizing` counts cells and flops by unit, and `make throughput` counts where the
+(`make checks`, `make eco-checks`); `make signoff-1.0` signs off release 1.0 alone. `make eco-units` runs the
+register test of release 1.1 at each of the bench's 63 clk_reg phases and three unit harnesses: the
+register counts past 2^32, a lane's sum past 2^33 and the dose update's busy term (runs/eco1.rst). `make sizing` counts cells and flops by unit, and `make throughput` counts where the
 workload's idle lane cycles go. The flow runs at six threads (`THREADS` in flow/config.mk), and its
 results repeat exactly at that count. build/ is the build folder; a developer may make it a link to a
 folder elsewhere.
@@ -147,8 +148,8 @@ each with its figure:
   copies of the RTL (runs/mutants.rst).
 - the bench's own misses (rows bench_*): the lane sums above 2^33 that no chip run reaches (one lane
   alone is driven past 2^33 by `make eco-lane-sum`), two mutant kills
-  that rest on cycle timing, and the two parts of the dose pipeline's busy term, which no run tells apart.
-  The wrap of the register counts past 2^32, which no bench run reaches either, is tested on the register
+  that rest on cycle timing, and the two parts of the dose pipeline's busy term, which no chip run tells
+  apart (`make eco-dose-busy` does on the unit alone). The wrap of the register counts past 2^32, which no bench run reaches either, is tested on the register
   file alone by `make eco-counter-wrap` (runs/eco1.rst).
 - for ECO 1, the same mutant and throughput rows under its own configuration's name, and its record,
   which the release run of 1.1 will write. The sign-off command takes one list of open items and stops when a second stands beside it, so

@@ -209,22 +209,23 @@ clean-flow:
 
 # tests
 # make test is the project's test command: the model, the generated cases, the bench through sign-off for
-# release 1.0 and for the ECO's patched sources, the flow through global placement with its checks,
-# equivalence of that netlist, and the early sign-off
+# release 1.0 and for the ECO's patched sources, the ECO's phase sweep and unit harnesses, the flow through
+# global placement with its checks, equivalence of that netlist, and the early sign-off
 # The steps run side by side, each to its own log in build/test. The sign-off checks of the sources start
-# beside the flow, and the steps on the stitched design once it is built. The platform is made first so that
-# no two steps build it at once. Threads are pinned to at most 15 at a time: the flow 6 and the two sign-off
-# runs of the sources 4 each, then those two with the early sign-off 3 and equivalence 4, with the floorplan
-# check, whose stages use the flow's 6, after equivalence.
+# beside the flow, and the steps on the stitched design once it is built. The platform and the ECO's sources
+# are made first so that no two steps build them at once. Threads are pinned to at most 15 at a time: the
+# flow 6, the two sign-off runs of the sources 4 each and the ECO's unit tests 1, then the two sign-off runs
+# with the early sign-off 3 and equivalence 4, with the floorplan check, whose stages use the flow's 6, after
+# equivalence.
 SIGNOFF_CONFIG := signoff/cliffside.toml
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: test model-test check-cases cases signoff-ci signoff-ci-eco signoff-early signoff power-sources
 
 test:
-	python3 scripts/run_steps.py --keep-going --first platform --built $(FLOW_DIR)/stitch.odb THREADS=6 EQUIV_THREADS=4 \
-	  model-test check-cases ci-place signoff-ci signoff-ci-eco signoff-early:ci-place equiv-placed:ci-place \
-	  check-floorplan:equiv-placed
+	python3 scripts/run_steps.py --keep-going --first platform --built $(FLOW_DIR)/stitch.odb THREADS=6 EQUIV_THREADS=4 ECO_SWEEP_THREADS=1 \
+	  model-test check-cases ci-place signoff-ci eco-sources signoff-ci-eco:eco-sources eco-units:eco-sources \
+	  signoff-early:ci-place equiv-placed:ci-place check-floorplan:equiv-placed
 
 model-test:
 	python3 -m unittest model/test_model.py

@@ -129,11 +129,10 @@ ECO_SWEEP_THREADS ?= 3
 .PHONY: eco-phase-sweep
 $(ECO_SWEEP_DIR)/obj/bench: $(ECO_SRC)/design.json
 	@mkdir -p $(ECO_SWEEP_DIR)
-	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal --x-initial unique --x-assign unique \
-	  -j $(ECO_SWEEP_THREADS) --build-jobs $(ECO_SWEEP_THREADS) --top-module $(BENCH_TOP) -Mdir $(ECO_SWEEP_DIR)/obj -o bench \
-	  $(ECO_RTL) $(patsubst %,$(ECO_SRC)/%,$(BENCH_MODELS)) \
-	  $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["bench"]["files"]))') \
-	  > $(ECO_SWEEP_DIR)/build.log 2>&1 || (tail -20 $(ECO_SWEEP_DIR)/build.log; exit 1)
+	$(call build_timed_bench,$(ECO_SWEEP_THREADS),$(BENCH_TOP),$(ECO_SWEEP_DIR)/obj,bench,$(ECO_RTL) \
+	  $(patsubst %,$(ECO_SRC)/%,$(BENCH_MODELS)) \
+	  $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["bench"]["files"]))'),$(ECO_SWEEP_DIR)/build.log) \
+	  || (tail -20 $(ECO_SWEEP_DIR)/build.log; exit 1)
 eco-phase-sweep: $(ECO_SWEEP_DIR)/obj/bench
 	python3 scripts/eco_phase_sweep.py --bench $< --cases $(ECO_SRC)/tests/cases --out $(ECO_SWEEP_DIR)/runs \
 	  --jobs $(ECO_SWEEP_THREADS)
@@ -144,9 +143,8 @@ ECO_WRAP_DIR := $(ECO_DIR)/counter_wrap
 .PHONY: eco-counter-wrap
 $(ECO_WRAP_DIR)/obj/counter_wrap: $(ECO_SRC)/design.json
 	@mkdir -p $(ECO_WRAP_DIR)
-	verilator --cc --exe --build -O3 -CFLAGS -O2 -j $(ECO_SWEEP_THREADS) --top-module reg_file -Mdir $(ECO_WRAP_DIR)/obj \
-	  -o counter_wrap $(filter %/cliffside_pkg.sv %/reg_file.sv,$(ECO_RTL)) $(ECO_SRC)/tb/counter_wrap.cpp \
-	  > $(ECO_WRAP_DIR)/build.log 2>&1 || (tail -20 $(ECO_WRAP_DIR)/build.log; exit 1)
+	$(call build_harness,$(ECO_SWEEP_THREADS),reg_file,$(ECO_WRAP_DIR)/obj,counter_wrap,$(filter %/cliffside_pkg.sv %/reg_file.sv,$(ECO_RTL)) \
+	  $(ECO_SRC)/tb/counter_wrap.cpp,$(ECO_WRAP_DIR)/build.log) || (tail -20 $(ECO_WRAP_DIR)/build.log; exit 1)
 eco-counter-wrap: $(ECO_WRAP_DIR)/obj/counter_wrap
 	@$< > $(ECO_WRAP_DIR)/counter_wrap.log 2>&1 < /dev/null; status=$$?; cat $(ECO_WRAP_DIR)/counter_wrap.log; \
 	  [ $$status -eq 0 ] && [ "$$(tail -1 $(ECO_WRAP_DIR)/counter_wrap.log)" = "COUNTER WRAP PASS" ] && \
@@ -158,9 +156,8 @@ ECO_LANE_DIR := $(ECO_DIR)/lane_sum
 .PHONY: eco-lane-sum
 $(ECO_LANE_DIR)/obj/lane_sum: $(ECO_SRC)/design.json
 	@mkdir -p $(ECO_LANE_DIR)
-	verilator --cc --exe --build -O3 -CFLAGS -O2 -Wno-fatal -j $(ECO_SWEEP_THREADS) --top-module kernel_lane -Mdir $(ECO_LANE_DIR)/obj \
-	  -o lane_sum $(filter %/cliffside_pkg.sv %/kernel_lane.sv %/sram_256x32.sv,$(ECO_RTL)) $(ECO_SRC)/tb/models/fakeram7_256x32.sv \
-	  $(ECO_SRC)/tb/lane_sum.cpp > $(ECO_LANE_DIR)/build.log 2>&1 || (tail -20 $(ECO_LANE_DIR)/build.log; exit 1)
+	$(call build_harness,$(ECO_SWEEP_THREADS),kernel_lane,$(ECO_LANE_DIR)/obj,lane_sum,$(filter %/cliffside_pkg.sv %/kernel_lane.sv %/sram_256x32.sv,$(ECO_RTL)) \
+	  $(ECO_SRC)/tb/models/fakeram7_256x32.sv $(ECO_SRC)/tb/lane_sum.cpp,$(ECO_LANE_DIR)/build.log) || (tail -20 $(ECO_LANE_DIR)/build.log; exit 1)
 eco-lane-sum: $(ECO_LANE_DIR)/obj/lane_sum
 	@$< > $(ECO_LANE_DIR)/lane_sum.log 2>&1 < /dev/null; status=$$?; cat $(ECO_LANE_DIR)/lane_sum.log; \
 	  [ $$status -eq 0 ] && [ "$$(tail -1 $(ECO_LANE_DIR)/lane_sum.log)" = "LANE SUM PASS" ] && \
@@ -172,9 +169,8 @@ ECO_BUSY_DIR := $(ECO_DIR)/dose_busy
 .PHONY: eco-dose-busy eco-units
 $(ECO_BUSY_DIR)/obj/dose_busy: $(ECO_SRC)/design.json
 	@mkdir -p $(ECO_BUSY_DIR)
-	verilator --cc --exe --build -O3 -CFLAGS -O2 -Wno-fatal -j $(ECO_SWEEP_THREADS) --top-module dose_update -Mdir $(ECO_BUSY_DIR)/obj \
-	  -o dose_busy $(filter %/cliffside_pkg.sv %/dose_update.sv,$(ECO_RTL)) $(ECO_SRC)/tb/dose_busy.cpp \
-	  > $(ECO_BUSY_DIR)/build.log 2>&1 || (tail -20 $(ECO_BUSY_DIR)/build.log; exit 1)
+	$(call build_harness,$(ECO_SWEEP_THREADS),dose_update,$(ECO_BUSY_DIR)/obj,dose_busy,$(filter %/cliffside_pkg.sv %/dose_update.sv,$(ECO_RTL)) \
+	  $(ECO_SRC)/tb/dose_busy.cpp,$(ECO_BUSY_DIR)/build.log) || (tail -20 $(ECO_BUSY_DIR)/build.log; exit 1)
 eco-dose-busy: $(ECO_BUSY_DIR)/obj/dose_busy
 	@$< > $(ECO_BUSY_DIR)/dose_busy.log 2>&1 < /dev/null; status=$$?; cat $(ECO_BUSY_DIR)/dose_busy.log; \
 	  [ $$status -eq 0 ] && [ "$$(tail -1 $(ECO_BUSY_DIR)/dose_busy.log)" = "DOSE BUSY PASS" ] && \

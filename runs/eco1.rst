@@ -116,9 +116,9 @@ The sign-off bench runs the exact-edge trials at one clk_reg phase, that of run 
 0.229 ns). ``make eco-phase-sweep`` (``scripts/eco_phase_sweep.py``) runs test registers at seeds 1 to 63,
 which give each of the bench's 63 clk_reg phases once (0 to 8 whole clk periods, and seven fractions from
 0.100 to 0.357 of one), and passes only if every run ends ``BENCH PASS`` with its phase and edge lines.
-On the patched sources of commit a7be623 all 63 passed in 2 min 43 s at three threads, and each found the
-read data taken at the edge of a word moved at offset 7: across that range the phase does not move the
-edge at which the clear meets the set. With the mutant whose clear wins over a set, all 63 failed. The
+On the patched sources of commit a7be623 all 63 passed, and each found the read data taken at the edge of
+a word moved at offset 7: across that range the phase does not move the edge at which the clear meets the
+set. With the mutant whose clear wins over a set, all 63 failed. The
 bench does not try phases closer than 0.1 ns to a clk edge, where the request's synchronizer may take one
 edge more.
 
@@ -128,13 +128,13 @@ alone, and ``make eco-counter-wrap`` builds and runs it: every counter that the 
 (SHOTS_IN, SHOTS_OUT and UNCONVERGED at one event a cycle, TERMS at fifteen) is driven cycle by cycle, with
 no state forced, for 2^32 - 1 cycles and then six more, and read through the access interface after each
 leg (0xffffffff and 0xfffffff1, then 5 and 75), with STATUS bit 4 clear after reset and held across the
-wrap. It passed on the patched sources in 5 min 32 s. A copy of the register file whose UNCONVERGED count
+wrap. It passed on the patched sources in 1 min 48 s. A copy of the register file whose UNCONVERGED count
 saturates at 0xffffffff failed it ("UNCONVERGED reads 0xffffffff, expected 0x00000005"). The lines of
 SHOTS_IN, SHOTS_OUT and TERMS are those of release 1.0, which the patch leaves as they are.
 
 In the same way ``eco/eco1/lane_sum.patch`` adds ``tb/lane_sum.cpp``, a harness around one kernel lane
-(release 1.0's, which the patches leave as it is), and ``make eco-lane-sum`` runs it in under a second:
-with table word 0 at 0xffff and terms of a 255 x 255 neighbor at dose 4095 (266,273,280 each), one term
+(release 1.0's, which the patches leave as it is), and ``make eco-lane-sum`` runs it in under a second.
+With table word 0 at 0xffff and terms of a 255 x 255 neighbor at dose 4095 (266,273,280 each), one term
 is read alone, and after a clear 40 terms on one tag are read cycle by cycle as whole multiples of it; the
 sum passes 2^33 at the 33rd and ends at 10,650,931,200, and another tag reads 0. A copy whose bit 33 of
 the accumulator is held at 0 failed it ("sum 197083648 is no whole number of terms up to 33"). No chip run
@@ -146,8 +146,12 @@ five stages or offered at the output, and low otherwise, compared cycle by cycle
 pairs with gaps of 1 to 8 cycles and a random stream (2,209 cycles). It passed, and each of the two parts
 of the busy term tied off on a copy failed it (146 mismatches without the output bit, 923 without the
 stage bits). In the chip the root gate's four-cycle hold still hides the loss of either part, so the
-chip bench's gap stays on the pending list (``bench_gate_busy_parts``). ``make eco-units`` runs the phase
-sweep and the three harnesses one after another.
+chip bench's gap stays on the pending list (``bench_gate_busy_parts``).
+
+The sweep's bench and the three harnesses are built two-state in the simulator's Verilator interface
+(``tools/poppy.mk``). ``make eco-units`` runs them one after another, in 3 min 10 s at three threads, and
+CI runs it at one thread beside the other steps. Each pass and each mutant failure above was seen there,
+and before on the same sources built by Verilator 5.046 directly.
 
 The command's mutant check on the patched sources drew the same 30 and 20 mutants as on release 1.0, none
 of them in the new logic, and gave the same result, 25 of 30 with the five survivors of release 1.0's

@@ -83,10 +83,11 @@ The test command, which CI runs on every landing, is
 
 It runs the model's own tests, checks that the committed cases equal a fresh generation, runs the
 sign-off command's lock, design, bench, coverage and mutant checks for release 1.0 and, on the patched
-sources, for ECO 1, the flow through global placement and scan stitching with its constraint, placement
+sources, for ECO 1, ECO 1's phase sweep and unit harnesses (`make eco-units`), the flow through global placement and scan stitching with its constraint, placement
 and supply checks, the equivalence check of that netlist against the RTL, the early sign-off on the placed
 design, and the floorplan and scan check. The independent steps run side by side with pinned thread counts
-(17 min 35 s on a clean clone of cedd194, against an aim of 20 minutes). It prints one line a step and a closing
+(17 min 2 s on a clean clone of 7a054fb, before the unit harnesses joined, against an aim of 20
+minutes). It prints one line a step and a closing
 `N passed, N failed` line.
 
 `make views` builds the routed block and the hand-off set into build/flow/views: the GDS, the routed

@@ -191,7 +191,9 @@ the requirements, the interface specification and the plan at hand.
          counts every cycle                                    (all 34 on the plain gclk branch)
    E3    a set at the transfer edge either ends      moderate  the transfer is taken into a flop first,    the bench's sweep of a clear
          shot_out_ready's input delay at logic or              and the set and the count come one edge     in the cycle of a set (run
-         disagrees with the RTL by one cycle                   later, as SHOTS_OUT counts                  registers)
+         disagrees with the RTL by one cycle                   later, as SHOTS_OUT counts                  registers), and at all 63
+                                                                                                           clk_reg phases (make
+                                                                                                           eco-phase-sweep)
    E4    repair resizes a 1.0 driver of new load,    moderate  repair adds new buffers only; the stage     frozen check of the ECO's
          which then moves; the router also reroutes            restores any 1.0 cell that repair touched   configuration, and its goals
          neighbouring nets                                     and fails if one still moved or changed     on the frozen figures

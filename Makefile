@@ -23,10 +23,11 @@ all: place
 
 # content stamps
 # a stage reruns only when the content of its input files or the value of its settings changes, not their dates
+# each make writes its own temporary file, since test steps side by side can check one stamp at once
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(foreach setting,$(1),'$(setting)=$($(setting))'); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(filter-out FORCE,$^); printf '%s\n' $(foreach setting,$(1),'$(setting)=$($(setting))'); } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # reduced-stack platform

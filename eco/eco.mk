@@ -55,8 +55,8 @@ ECO_SETUP_MARGIN := 10
 # the release flow can run on their account
 define eco_stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1) $(filter-out FORCE,$^); printf '%s\n' $(foreach setting,$(2),'$(setting)=$($(setting))'); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(1) $(filter-out FORCE,$^); printf '%s\n' $(foreach setting,$(2),'$(setting)=$($(setting))'); } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 ifneq ($(FLOW_DIR),$(ECO_FLOW_DIR))

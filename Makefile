@@ -252,20 +252,22 @@ signoff-early: $(FLOW_DIR)/stitch.odb
 power-sources: $(FINAL_DIR)/$(DESIGN_TOP).def
 	python3 scripts/power_sources.py --def $< --out signoff/power_sources.toml
 
-# the whole sign-off of release 1.0 and of the ECO side by side, then the project's own checks on both
+# the whole sign-off of release 1.0 and then of the ECO, then the project's own checks on both side by side
+# Two sign-off runs side by side need more memory than the machine's 47 GB (each holds about 15 GB of its
+# own and up to 28 GB with its tools), and the system stopped one of them, so they run one after another.
 # the views are built first, so that the committed ones are compared with fresh builds
 # SIGNOFF_FLAGS takes --record for a run whose figures become the record
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := build/signoff/logs
 
 signoff: $(FINAL_DIR)/$(DESIGN_TOP).def $(FINAL_DIR)/$(DESIGN_TOP).gds views eco-views
 	@mkdir -p $(SIGNOFF_LOGS)
-	@echo "signoff: release 1.0 and $(ECO_NAME) side by side, logs in $(SIGNOFF_LOGS)"
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/release.log 2>&1 & release=$$!; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(ECO_NAME).log 2>&1 & eco=$$!; \
-	wait $$release || status=1; wait $$eco || status=1; \
-	cat $(SIGNOFF_LOGS)/release.log $(SIGNOFF_LOGS)/$(ECO_NAME).log; \
+	@echo "signoff: release 1.0, then $(ECO_NAME), logs in $(SIGNOFF_LOGS)"
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/release.log 2>&1 || status=1; \
+	cat $(SIGNOFF_LOGS)/release.log; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(ECO_NAME).log 2>&1 || status=1; \
+	cat $(SIGNOFF_LOGS)/$(ECO_NAME).log; \
 	$(MAKE) checks CHECK_THREADS=3 > $(SIGNOFF_LOGS)/checks.log 2>&1 & release=$$!; \
 	$(MAKE) eco-checks CHECK_THREADS=3 > $(SIGNOFF_LOGS)/$(ECO_NAME)_checks.log 2>&1 & eco=$$!; \
 	wait $$release || status=1; wait $$eco || status=1; \

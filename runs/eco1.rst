@@ -7,8 +7,8 @@ scripts are unchanged, and make still rebuilds its routed database and views byt
 bench changes are the patches ``eco/eco1/rtl.patch`` and ``eco/eco1/bench.patch``, which
 ``scripts/eco_sources.py`` applies to a copy of the sources in build/eco1/src, and the layout change is the
 stage ``flow/eco.tcl``. The layout signed off below is run R14, built at six threads on the working tree of
-commit 6bfd1d1, whose later commits change no input of it. The release run of 1.1 from a clean checkout,
-with both configurations side by side and ``--record``, has not been made yet.
+commit 6bfd1d1, whose later commits change no input of it. The release run of 1.1 from a clean checkout
+(run R15, runs/signoff_r15.rst) rebuilt this layout byte for byte and gave the same sign-off figures.
 
 The change
 ----------
@@ -145,7 +145,8 @@ and ``make eco-dose-busy`` runs it: busy must be high in each cycle in which an 
 five stages or offered at the output, and low otherwise, compared cycle by cycle over isolated updates,
 pairs with gaps of 1 to 8 cycles and a random stream (2,209 cycles). It passed, and each of the two parts
 of the busy term tied off on a copy failed it (146 mismatches without the output bit, 923 without the
-stage bits). In the chip the root gate's four-cycle hold still hides the loss of either part, so the
+stage bits), as did the change of survivor 10 of the command's all-module draw, busy held at 1 (1,027
+mismatches). In the chip the root gate's four-cycle hold still hides the loss of either part, so the
 chip bench's gap stays on the pending list (``bench_gate_busy_parts``).
 
 The sweep's bench and the three harnesses are built two-state in the simulator's Verilator interface
@@ -164,8 +165,8 @@ Sign-off of run R14
 
 ``signoff run signoff/cliffside_eco1.toml -j 6`` took 2 h 17 min. It ended ``SIGNOFF FAIL`` with 28
 checks passed: mutants and goals are open with their pending rows, and record failed because the run was
-made without ``--record``, so that runs/signoff.csv holds no row of this configuration yet. That item is
-on the pending list until the release run of 1.1 records it.
+made without ``--record``, so that runs/signoff.csv then held no row of this configuration. The release
+run R15 wrote those rows.
 
 .. code-block:: text
 
@@ -245,7 +246,4 @@ mutant checks beside release 1.0's, passed with 8 steps in 17 min 35 s, while th
 Not run or not checked
 ----------------------
 
-- The release run of 1.1: ``make signoff`` from a clean checkout with build/ empty, which rebuilds release
-  1.0 and the ECO and signs off both side by side, then runs the own checks on both.
-- Release 1.0's configuration was not signed off again in this series; its inputs did not change.
 - The mutant check on the new logic, in which the command's draw holds no mutant.

@@ -5,7 +5,7 @@ One row a run and stage: setup at SS (func), hold at SS and FF, on estimated wir
 and on extracted wires after detailed routing. Run records: runs/layout_to_gds.rst (interim netlist, R1
 to R5), runs/sizing.rst, runs/throughput.rst, runs/timing.rst, runs/signoff_first.rst, runs/rtl_freeze.rst
 runs/signoff_r9.rst, runs/signoff_r10.rst, runs/signoff_r11.rst, runs/signoff_r12.rst, runs/clock_tree.rst,
-runs/signoff_r13.rst and runs/eco1.rst.
+runs/signoff_r13.rst, runs/eco1.rst and runs/signoff_r15.rst.
 
 .. table::
 
@@ -51,6 +51,8 @@ runs/signoff_r13.rst and runs/eco1.rst.
    R13    d0c51bc      global route  met       0            0 / 0       0         --     125,896   20,309.6
    R13    d0c51bc      route         met       0            0 / 0       0         0      125,896   20,309.6
    R14    ECO 1        ECO route     met       0            0 / 0       0         0      126,158   20,342.2
+   R15    d0c51bc      route         met       0            0 / 0       0         0      125,896   20,309.6
+   R15    ECO 1        ECO route     met       0            0 / 0       0         0      126,158   20,342.2
    =====  ===========  ============  ========  ===========  ==========  ========  =====  ========  ===========
 
 The R1 to R5 rows are on copies of the RTL taken while it was being written, and judge the stages, not the
@@ -102,4 +104,7 @@ R14 is ECO 1 (release 1.1, runs/eco1.rst): the patched RTL's changed cones copie
 database by the ECO stage, with 646 cells added, 384 removed and none moved, and 1,397 nets routed again
 incrementally. Its worst setup slack on the flow's own wires is 15.0 ps at SS (R13: 20.2 ps) and its hold
 slack 10.1 ps at FF, as R13's.
+
+R15 is the release run of 1.1 (runs/signoff_r15.rst), commit a7be623 built from a clean checkout. Its
+release 1.0 and ECO 1 layouts equal R13's and R14's byte for byte, so its rows repeat theirs.
 

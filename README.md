@@ -148,13 +148,13 @@ each with its figure:
   "Clock gating" section (`make check-clock-gating`) stands in, and catches four of the five on hand
   copies of the RTL (runs/mutants.rst).
 - the bench's own misses (rows bench_*): the lane sums above 2^33 that no chip run reaches (one lane
-  alone is driven past 2^33 by `make eco-lane-sum`), two mutant kills
-  that rest on cycle timing, and the two parts of the dose pipeline's busy term, which no chip run tells
-  apart (`make eco-dose-busy` does on the unit alone). The wrap of the register counts past 2^32, which no bench run reaches either, is tested on the register
-  file alone by `make eco-counter-wrap` (runs/eco1.rst).
-- for ECO 1, the same mutant and throughput rows under its own configuration's name, and its record,
-  which the release run of 1.1 will write. The sign-off command takes one list of open items and stops when a second stands beside it, so
-  these stand in signoff/pending and not in a list of the bench's own.
+  alone is driven past 2^33 by `make eco-lane-sum`), two mutant kills that rest on cycle timing, and the
+  two parts of the dose pipeline's busy term, which no chip run tells apart (`make eco-dose-busy` does on
+  the unit alone). The wrap of the register counts past 2^32, which no bench run reaches either, is tested
+  on the register file alone by `make eco-counter-wrap` (runs/eco1.rst).
+- for ECO 1, the same mutant and throughput rows under its own configuration's name. The sign-off command
+  takes one list of open items and stops when a second stands beside it, so these stand in signoff/pending
+  and not in a list of the bench's own.
 
 The project's own checks (scripts/checks.mk) measure what the sign-off command does not: the scan shift
 through every chain, a four-state reset simulation on the RTL and on the routed netlist, the root clock

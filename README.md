@@ -52,15 +52,18 @@ model changes are patches in eco/eco1 that make applies to a copy under build/ec
 the scripted stage flow/eco.tcl, with its own sign-off configuration signoff/cliffside_eco1.toml
 (runs/eco1.rst, design review E1 to E11).
 
-ECO 1's layout (run R14, from commit 6bfd1d1, made on the working tree and not yet from a clean
-checkout) added 646 cells and removed 384, moved or resized none of release 1.0's, and rerouted 2,017
-nets, all within its goals. Its sign-off, `signoff run signoff/cliffside_eco1.toml`, passed 28 checks,
+The release run of 1.1 (run R15, runs/signoff_r15.rst) built commit a7be623 from a clean checkout with
+build/ empty by `make signoff SIGNOFF_FLAGS=--record`, and its layouts of release 1.0 and of ECO 1 equal
+the working-tree runs R13 and R14 byte for byte. ECO 1 added 646 cells and removed 384, moved or resized
+none of release 1.0's, and rerouted 2,017 nets, all within its goals. Its sign-off passed 28 checks,
 frozen and equivalence with the patched synthesis among them, with setup +29.2 ps at SS, hold +9.0 ps at
-FF, 195.3 mW and 1.875% drop. It ended `SIGNOFF FAIL` on the record alone, since it ran without
-`--record`, and with mutants and the throughput goal open as in release 1.0; all three are on the pending
-list. The project's eight own checks pass on the ECO layout. The pins and the abstract LEF are those of
-release 1.0. The release run of 1.1 from a clean checkout has not been made yet, so **release 1.1 is not
-signed off** (runs/eco1.rst).
+FF, 195.3 mW and 1.875% drop, and wrote its 21 figures to runs/signoff.csv. It ended `SIGNOFF FAIL`:
+mutants and the throughput goal are open as in release 1.0, and record failed only on the pending row that
+stood for the record this run wrote, which is now removed. The project's eight own checks pass on both
+layouts. The pins and the abstract LEF are those of release 1.0. The release 1.0 configuration's run beside
+it was stopped by the system for lack of memory, so `make signoff` now runs the two one after another, and
+release 1.0 was signed off again alone in the same checkout (runs/signoff_r15.rst). **Release 1.1 is not signed off**,
+since only `SIGNOFF PASS` is.
 
 ![ECO 1 cells](doc/images/eco1_area.png)
 
@@ -86,8 +89,7 @@ sign-off command's lock, design, bench, coverage and mutant checks for release 1
 sources, for ECO 1, ECO 1's phase sweep and unit harnesses (`make eco-units`), the flow through global placement and scan stitching with its constraint, placement
 and supply checks, the equivalence check of that netlist against the RTL, the early sign-off on the placed
 design, and the floorplan and scan check. The independent steps run side by side with pinned thread counts
-(17 min 2 s on a clean clone of 7a054fb, before the unit harnesses joined, against an aim of 20
-minutes). It prints one line a step and a closing
+(17 min 51 s on a clean clone of 1ed707d, against an aim of 20 minutes). It prints one line a step and a closing
 `N passed, N failed` line.
 
 `make views` builds the routed block and the hand-off set into build/flow/views: the GDS, the routed
@@ -160,5 +162,6 @@ The project's own checks (scripts/checks.mk) measure what the sign-off command d
 through every chain, a four-state reset simulation on the RTL and on the routed netlist, the root clock
 gate on the RTL, the SLVT share, utilization, clock skew and insertion delay by branch, and idle power
 against full load. `make checks` runs them on the routed block, and `make signoff` runs them after the
-sign-off command. On R13 all eight pass (runs/signoff_r13.rst). The earlier whole runs are recorded in
-runs/signoff_first.rst (R7) and runs/signoff_r9.rst to runs/signoff_r12.rst.
+sign-off command. On R13 all eight pass (runs/signoff_r13.rst), and on both layouts of the release run of
+1.1, R15 (runs/signoff_r15.rst). The earlier whole runs are recorded in runs/signoff_first.rst (R7) and
+runs/signoff_r9.rst to runs/signoff_r12.rst.

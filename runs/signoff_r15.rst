@@ -73,12 +73,22 @@ all-module draw and the same six of the control draw, whose proofs again gave no
 Release 1.0
 -----------
 
-``signoff run signoff/cliffside.toml -j 8 --record`` started at the end of the ECO's run, in the same
-checkout. By 01:18 on the run's clock, 2 h 15 min in, lock, rebuilt, design, size, structure, bench,
-placement, coverage, equiv, lvs, rtl, electrical, parasitics, slack, corners, gatesim, drc, power,
-exceptions, clocks, constrained, sdc, crossings, grid and macros had passed, mutants was open with the
-same 25 of 30 as R13, and the drop and routing checks were still running. Its inputs are those of R13,
-whose layout it rebuilt byte for byte.
+``signoff run signoff/cliffside.toml -j 8 --record``, started at the end of the ECO's run in the same
+checkout, took 2 h 38 min and ended as R13 did:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 6248 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+   OPEN  goals        2 of 3 items passed, 0 s
+           fail lane_cycles_per_term: 1.0141 (at most 1)
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN cliffside (not signed off): 27 passed; open: mutants, goals; not applicable: frozen,
+   antenna, levels, faults, record
+
+Its figures equal R13's: setup +28.8 ps (func, SS), hold +9.0 ps (FF) and +30.2 ps (SS), 195.2 mW,
+1.87% drop, port register skew 11.3 ps, 20,309.6 um2 of cells, 99.8% of lines and 99.4% of branches.
+The 21 figures that it wrote equal the committed rows of runs/signoff.csv.
 
 Own checks on both layouts
 --------------------------

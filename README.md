@@ -63,7 +63,8 @@ stood for the record this run wrote, which is now removed. The project's eight o
 layouts. The pins and the abstract LEF are those of release 1.0. The release 1.0 configuration's run beside
 it was stopped by the system for lack of memory, so `make signoff` now runs the two one after another, and
 release 1.0 was signed off again alone in the same checkout, `SIGNOFF OPEN` with 27 passed and R13's
-figures (runs/signoff_r15.rst). **Release 1.1 is not signed off**,
+figures (runs/signoff_r15.rst). No whole run has yet compared the ECO's figures with its committed record.
+**Release 1.1 is not signed off**,
 since only `SIGNOFF PASS` is.
 
 ![ECO 1 cells](doc/images/eco1_area.png)

@@ -180,6 +180,8 @@ class Engine:
         self.shots_in = 0
         self.shots_out = 0
         self.terms = 0
+        self.unconverged = False
+        self.unconverged_words = 0
         self.shots = []
         self.outputs = []
         self.events = Counter()
@@ -198,7 +200,16 @@ class Engine:
             "shots_in": self.shots_in % (1 << 32),
             "shots_out": self.shots_out % (1 << 32),
             "terms": self.terms % (1 << 32),
+            "unconverged": int(self.unconverged),
+            "unconverged_words": self.unconverged_words % (1 << 32),
         }
+
+    def clear_status(self, value):
+        # a STATUS write, one to clear
+        if value & 0x2:
+            self.bin_overflow = False
+        if value & 0x10:
+            self.unconverged = False
 
     def feed(self, word):
         shot = decode_shot(word)
@@ -244,6 +255,9 @@ class Engine:
             if stage == len(UPDATE_AGES) - 1:
                 self.outputs.append(output_word(target, temperature, converged))
                 self.shots_out += 1
+                if not converged:
+                    self.unconverged = True
+                    self.unconverged_words += 1
         self.next_entry += 1
 
     def target(self, number):

@@ -500,6 +500,45 @@ def hot_corner_stripe(first_entry, time):
     return shots
 
 
+def margin():
+    # Groups A and B share 20 bins, and B follows A by 1,421 to 1,599 entries, so B's third update no longer
+    # sees A, past the age margin, and with a steep curve and a small tolerance most B words leave not
+    # converged. Zero-area filler elsewhere spaces the groups, and a tail of filler keeps the stripe open
+    # for 560 entries after B.
+    rng = random.Random(21)
+    config = config_words(decay_kernel(60000, 12000, 40), steep_curve(), 2)
+    shots = []
+    time = 0x0700_0000
+
+    def add(x, y, w, h, base):
+        nonlocal time
+        time += 1 if len(shots) % 128 == 127 else 0
+        shots.append(encode_shot(x, y, w, h, time, base))
+
+    bins = [(0x40 + column, 0x40 + row) for row in range(4) for column in range(5)]
+
+    def group(per_bin):
+        for index in range(per_bin):
+            for bx, by in bins:
+                add(256 * bx + 128 + integer(rng, -60, 60), 256 * by + 128 + integer(rng, -60, 60),
+                    integer(rng, 40, 255), integer(rng, 40, 255), integer(rng, 300, 4095))
+
+    def filler(count):
+        for _ in range(count):
+            place = len(shots) % 256
+            bx = 0x80 + place % 32
+            by = 0x86 + place // 32
+            add(256 * bx + integer(rng, 0, 255), 256 * by + integer(rng, 0, 255), 0, integer(rng, 40, 255),
+                integer(rng, 300, 4095))
+
+    group(4)
+    filler(1420)
+    group(5)
+    filler(560)
+    shots[-1] = with_eos(shots[-1])
+    return config, shots
+
+
 class Phase:
     def __init__(self, engine, config, shots, window=None):
         first_shot = len(engine.shots)
@@ -517,13 +556,14 @@ class Phase:
         first, last = self.window
         self.window_terms = sum(self.terms[first:last])
         self.overflow = int(engine.bin_overflow)
+        self.unconverged = sum(not (word >> 97) & 1 for word in self.outputs)
         self.events = dict(engine.events)
         assert len(self.outputs) == len(shots), "every shot must leave before the case ends"
 
     def meta(self):
         first, last = self.window
         return [len(self.shots), len(self.outputs), first, last, self.window_terms,
-                CONFIG_WORDS if self.config is not None else 0, self.overflow, 0]
+                CONFIG_WORDS if self.config is not None else 0, self.overflow, self.unconverged]
 
     def terms_per_update(self):
         first, last = self.window
@@ -550,7 +590,7 @@ def describe(text, phase):
     return (text.strip() + "\n\n"
             f"shots {len(phase.shots)}, outputs {len(phase.outputs)}, window {first} to {last}, "
             f"kernel terms per update in the window {phase.terms_per_update():.2f}, "
-            f"final bin_overflow {phase.overflow}\n")
+            f"final bin_overflow {phase.overflow}, words not converged {phase.unconverged}\n")
 
 
 def build_cases():
@@ -626,6 +666,15 @@ around the corner, so that while each update wave drains, terms on full rows wai
 flight.
 """)]
 
+    config, shots = margin()
+    cases["margin"] = [("", Phase(Engine(), config, shots), """
+One stripe with the write time almost still and a steep curve. Group A puts four shots in each of 20
+bins, and group B five more in the same bins after 1,420 filler shots, so that B loses A past the age
+margin between its second and third updates, and most B words leave not converged. Zero-area filler in
+bins of its own lies between the groups and after B, so the stripe is still open while B's words leave,
+and the last words are converged.
+""")]
+
     config = plain_config(3)
     cases["idle"] = [("", Phase(Engine(), config, []), """
 Tables only, no shots.
@@ -673,6 +722,16 @@ def check(cases):
         failures.append("small/b has a shot that is not converged")
     if sum(entry.listed for entry in phase.entries if 2048 <= entry.number < 2048 + 200) < 150:
         failures.append("small/b lists fewer than 150 shots in the slots of its first stripe")
+    phase = cases["margin"][0][1]
+    flags = [(word >> 97) & 1 for word in phase.outputs]
+    if phase.unconverged < 80:
+        failures.append("margin has fewer than 80 words that are not converged")
+    if phase.overflow:
+        failures.append("margin sets bin_overflow")
+    if not flags[-1]:
+        failures.append("margin ends with a word that is not converged")
+    if 0 in flags and len(phase.shots) - flags.index(0) - A3 < 100:
+        failures.append("margin closes its stripe too soon after its first word that is not converged")
     if not cases["gaps"][0][1].events.get("purged"):
         failures.append("gaps never purges a row")
     return failures
@@ -695,7 +754,7 @@ def main():
             first, last = phase.window
             print(f"{label}: shots {len(phase.shots)}, outputs {len(phase.outputs)}, "
                   f"kernel terms per update {phase.terms_per_update():.2f} over outputs {first} to {last}, "
-                  f"bin_overflow {phase.overflow}")
+                  f"bin_overflow {phase.overflow}, not converged {phase.unconverged}")
 
     failures = check(cases)
     for failure in failures:

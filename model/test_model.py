@@ -198,6 +198,73 @@ class Visibility(unittest.TestCase):
         self.assertEqual(first.updates[0]["terms"], 0)
 
 
+class Convergence(unittest.TestCase):
+    # constant K of 0.5 and S = 1.0 - Tq / 512 in segment 0, tolerance 0
+    words = config(table_word(32768, 0), [table_word(32768, -16384), table_word(16384, 0)])
+
+    def feed_with_gap(self, engine, distance, eos=1):
+        # the second shot sees the first in its first two updates, and in its third only while the age of the
+        # first stays below the margin; the filler lies in bin rows of its own
+        filler = [encode_shot(0x8000 + 256 * (index % 32) + 20 * (index // 192),
+                              0x8700 + 256 * (index // 32 % 6), 10, 10, 9, 100) for index in range(distance - 1)]
+        engine.feed(encode_shot(1000, 1000, 128, 128, 9, 2000))
+        for word in filler:
+            engine.feed(word)
+        engine.feed(encode_shot(1000, 1010, 128, 128, 9, 3000))
+        engine.feed(encode_shot(0x7000, 0x7000, 128, 128, 9, 3000, eos=eos))
+
+    def test_word_past_the_margin_is_not_converged(self):
+        engine = engine_with(self.words)
+        self.feed_with_gap(engine, 1420)
+        second = engine.shots[1420]
+        self.assertEqual([u["terms"] for u in second.updates], [1, 1, 0])
+        self.assertEqual([u["new"] for u in second.updates], [1535, 1535, 3000])
+        flags = [(word >> 97) & 1 for word in engine.outputs]
+        self.assertEqual(flags.count(0), 1)
+        self.assertEqual(flags[1420], 0)
+        self.assertEqual(flags[-1], 1)
+
+        # the sticky bit holds across the converged word that follows, and the count has one word
+        status = engine.status()
+        self.assertEqual((status["unconverged"], status["unconverged_words"]), (1, 1))
+
+    def test_words_inside_the_margin_are_converged(self):
+        engine = engine_with(self.words)
+        self.feed_with_gap(engine, 1400)
+        self.assertEqual([u["terms"] for u in engine.shots[1400].updates], [1, 1, 1])
+        status = engine.status()
+        self.assertEqual((status["unconverged"], status["unconverged_words"]), (0, 0))
+
+    def test_write_one_clears_the_sticky_bit_only(self):
+        engine = engine_with(self.words)
+        self.feed_with_gap(engine, 1420)
+        engine.clear_status(0x0F)
+        self.assertEqual(engine.status()["unconverged"], 1)
+        engine.clear_status(0x10)
+        status = engine.status()
+        self.assertEqual((status["unconverged"], status["unconverged_words"]), (0, 1))
+
+        # a later word that is not converged sets it again and counts on
+        engine.load_config(self.words)
+        self.feed_with_gap(engine, 1420)
+        status = engine.status()
+        self.assertEqual((status["unconverged"], status["unconverged_words"]), (1, 2))
+
+    def test_core_reset_clears_both(self):
+        engine = engine_with(self.words)
+        self.feed_with_gap(engine, 1420)
+        engine.core_reset()
+        status = engine.status()
+        self.assertEqual((status["unconverged"], status["unconverged_words"]), (0, 0))
+
+    def test_count_wraps_at_2_to_the_32(self):
+        engine = engine_with(self.words)
+        engine.unconverged_words = (1 << 32) - 1
+        self.feed_with_gap(engine, 1420)
+        status = engine.status()
+        self.assertEqual((status["unconverged"], status["unconverged_words"]), (1, 0))
+
+
 class Words(unittest.TestCase):
     def test_ignored_bits_and_fields(self):
         word = encode_shot(0xFFFF, 0x1234, 0xAB, 0xCD, 0x8765_4321, 0xFED, eos=1, ignored=(1 << 35) - 1)

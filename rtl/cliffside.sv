@@ -100,6 +100,7 @@ module cliffside
   logic bin_overflow_set;
   logic shot_accepted;
   logic shot_emitted;
+  logic shot_unconverged;
   logic [3:0] terms_granted;
   logic shot_emitted_buffer;
 
@@ -150,6 +151,7 @@ module cliffside
     .bin_overflow_set(bin_overflow_set),
     .shot_accepted(shot_accepted),
     .shot_emitted(shot_emitted),
+    .shot_unconverged(shot_unconverged),
     .terms_granted(terms_granted)
   );
 
@@ -683,12 +685,14 @@ module cliffside
     .busy(unit_busy[5])
   );
 
-  // the counter takes the output transfer a cycle late, so that the port's input delay ends at a register
+  // the counters take the output transfer a cycle late, so that the port's input delay ends at a register
   always_ff @(posedge gclk) begin
     if (!core_rst_n) begin
       shot_emitted <= 1'b0;
+      shot_unconverged <= 1'b0;
     end else begin
       shot_emitted <= shot_out_valid && shot_out_ready;
+      shot_unconverged <= shot_out_valid && shot_out_ready && !shot_out_data[97];
     end
   end
 

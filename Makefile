@@ -4,7 +4,6 @@ include tb/tb.mk
 include tools/poppy.mk
 include scripts/checks.mk
 include tools/eqcheck.mk
-include eco/eco.mk
 
 export DESIGN_TOP RTL_FILES SIGNOFF_SDC_DIR THREADS
 export KIT_DIR PLATFORM_DIR PLATFORM_LIB_DIR TECH_LEF CELL_LEFS MACRO_NAMES MACRO_LEFS
@@ -209,23 +208,22 @@ clean-flow:
 	  $(FLOW_DIR)/logs $(REPORT_DIR) $(FINAL_DIR) $(VIEW_DIR)
 
 # tests
-# make test is the project's test command: the model, the generated cases, the bench through sign-off for
-# release 1.0 and for the ECO's patched sources, the ECO's phase sweep and unit harnesses, the flow through
-# global placement with its checks, equivalence of that netlist, and the early sign-off
+# make test is the project's test command: the model, the generated cases, the bench through sign-off, the
+# phase sweep and unit harnesses, the flow through global placement with its checks, equivalence of that
+# netlist, and the early sign-off
 # The steps run side by side, each to its own log in build/test. The sign-off checks of the sources start
-# beside the flow, and the steps on the stitched design once it is built. The platform and the ECO's sources
-# are made first so that no two steps build them at once. Threads are pinned to at most 15 at a time: the
-# flow 6, the two sign-off runs of the sources 4 each and the ECO's unit tests 1, then the two sign-off runs
-# with the early sign-off 3 and equivalence 4, with the floorplan check, whose stages use the flow's 6, after
-# equivalence.
+# beside the flow, and the steps on the stitched design once it is built. The platform is made first so that
+# no two steps build it at once. Threads are pinned to at most 15 at a time: the flow 6, the sign-off checks of
+# the sources 4 and the unit tests 3, then the early sign-off 3 and equivalence 4, with the floorplan check,
+# whose stages use the flow's 6, after equivalence.
 SIGNOFF_CONFIG := signoff/cliffside.toml
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: test model-test check-cases cases signoff-ci signoff-ci-eco signoff-early signoff power-sources
+.PHONY: test model-test check-cases cases signoff-ci signoff-early signoff power-sources
 
 test:
-	python3 scripts/run_steps.py --keep-going --first platform --built $(FLOW_DIR)/stitch.odb THREADS=6 EQUIV_THREADS=4 ECO_SWEEP_THREADS=1 \
-	  model-test check-cases ci-place signoff-ci eco-sources signoff-ci-eco:eco-sources eco-units:eco-sources \
+	python3 scripts/run_steps.py --keep-going --first platform --built $(FLOW_DIR)/stitch.odb THREADS=6 EQUIV_THREADS=4 UNIT_THREADS=3 \
+	  model-test check-cases ci-place signoff-ci units \
 	  signoff-early:ci-place equiv-placed:ci-place check-floorplan:equiv-placed
 
 model-test:
@@ -242,9 +240,6 @@ check-cases:
 signoff-ci: $(PLATFORM_FILES)
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci -j 4
 
-signoff-ci-eco: $(PLATFORM_FILES) eco-sources
-	signoff run $(ECO_SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci_$(ECO_NAME) -j 4
-
 signoff-early: $(FLOW_DIR)/stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/stitch.def --out build/signoff/early -j 3
 
@@ -252,36 +247,19 @@ signoff-early: $(FLOW_DIR)/stitch.odb
 power-sources: $(FINAL_DIR)/$(DESIGN_TOP).def
 	python3 scripts/power_sources.py --def $< --out signoff/power_sources.toml
 
-# the whole sign-off of release 1.0 and then of the ECO, then the project's own checks on both side by side
-# Two sign-off runs side by side need more memory than the machine's 47 GB (each holds about 15 GB of its
-# own and up to 28 GB with its tools), and the system stopped one of them, so they run one after another.
+# the whole sign-off, then the project's own checks
 # the views are built first, so that the committed ones are compared with fresh builds
 # SIGNOFF_FLAGS takes --record for a run whose figures become the record
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := build/signoff/logs
 
-signoff: $(FINAL_DIR)/$(DESIGN_TOP).def $(FINAL_DIR)/$(DESIGN_TOP).gds views eco-views
+signoff: $(FINAL_DIR)/$(DESIGN_TOP).def $(FINAL_DIR)/$(DESIGN_TOP).gds views
 	@mkdir -p $(SIGNOFF_LOGS)
-	@echo "signoff: release 1.0, then $(ECO_NAME), logs in $(SIGNOFF_LOGS)"
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/release.log 2>&1 || status=1; \
-	cat $(SIGNOFF_LOGS)/release.log; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(ECO_NAME).log 2>&1 || status=1; \
-	cat $(SIGNOFF_LOGS)/$(ECO_NAME).log; \
-	$(MAKE) checks CHECK_THREADS=3 > $(SIGNOFF_LOGS)/checks.log 2>&1 & release=$$!; \
-	$(MAKE) eco-checks CHECK_THREADS=3 > $(SIGNOFF_LOGS)/$(ECO_NAME)_checks.log 2>&1 & eco=$$!; \
-	wait $$release || status=1; wait $$eco || status=1; \
-	cat $(SIGNOFF_LOGS)/checks.log $(SIGNOFF_LOGS)/$(ECO_NAME)_checks.log; \
-	exit $${status:-0}
-
-# release 1.0 alone: its routed database and views, and its sign-off with the own checks
-.PHONY: release-1.0 signoff-1.0
-
-release-1.0: views
-
-signoff-1.0: release-1.0
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/signoff.log 2>&1 || status=1; \
+	cat $(SIGNOFF_LOGS)/signoff.log; \
+	$(MAKE) checks CHECK_THREADS=6 > $(SIGNOFF_LOGS)/checks.log 2>&1 || status=1; \
+	cat $(SIGNOFF_LOGS)/checks.log; \
 	exit $${status:-0}
 
 FORCE:

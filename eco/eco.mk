@@ -134,7 +134,7 @@ $(ECO_SWEEP_DIR)/obj/bench: $(ECO_SRC)/design.json
 	  $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["bench"]["files"]))'),$(ECO_SWEEP_DIR)/build.log) \
 	  || (tail -20 $(ECO_SWEEP_DIR)/build.log; exit 1)
 eco-phase-sweep: $(ECO_SWEEP_DIR)/obj/bench
-	python3 scripts/eco_phase_sweep.py --bench $< --cases $(ECO_SRC)/tests/cases --out $(ECO_SWEEP_DIR)/runs \
+	python3 scripts/phase_sweep.py --bench $< --cases $(ECO_SRC)/tests/cases --out $(ECO_SWEEP_DIR)/runs \
 	  --jobs $(ECO_SWEEP_THREADS)
 
 # the register file's counters driven past 2^32 events cycle by cycle (about 6 minutes), which no bench run

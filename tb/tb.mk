@@ -65,3 +65,42 @@ throughput: $(THROUGHPUT_DIR)/obj/bench $(BENCH_DATA)
 	[ "$$(grep '^BENCH ' $(THROUGHPUT_DIR)/workload.log | tail -1)" = "BENCH PASS" ] && \
 	  grep -q '^PROBE PASS$$' $(THROUGHPUT_DIR)/workload.log && \
 	  ! grep -q -E 'BENCH FAIL|PROBE FAIL|%Error|Assertion failed' $(THROUGHPUT_DIR)/workload.log
+
+# the register test's exact-edge trials at each of the 63 clk_reg phases that the bench's seeds give; the
+# sign-off bench runs it at one phase (seed 9), since its runs are limited to twelve
+UNIT_DIR := build/units
+UNIT_THREADS ?= 3
+.PHONY: phase-sweep counter-wrap lane-sum dose-busy units
+
+$(UNIT_DIR)/phase_sweep/obj/bench: $(BENCH_MODELS) design.json $(wildcard rtl/*.sv tb/*.sv)
+	@mkdir -p $(UNIT_DIR)/phase_sweep
+	$(call build_timed_bench,$(UNIT_THREADS),$(BENCH_TOP),$(UNIT_DIR)/phase_sweep/obj,bench,$(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES),$(UNIT_DIR)/phase_sweep/build.log) \
+	  || (tail -20 $(UNIT_DIR)/phase_sweep/build.log; exit 1)
+
+phase-sweep: $(UNIT_DIR)/phase_sweep/obj/bench $(BENCH_DATA)
+	python3 scripts/phase_sweep.py --bench $< --cases tests/cases --out $(UNIT_DIR)/phase_sweep/runs --jobs $(UNIT_THREADS)
+
+# unit harnesses, each passing only on its closing line with no error before it
+# test, its top module, its sources
+define unit_harness
+$(UNIT_DIR)/$(1)/obj/$(1): $(3) tb/$(1).cpp
+	@mkdir -p $(UNIT_DIR)/$(1)
+	$$(call build_harness,$(UNIT_THREADS),$(2),$(UNIT_DIR)/$(1)/obj,$(1),$(3) tb/$(1).cpp,$(UNIT_DIR)/$(1)/build.log) \
+	  || (tail -20 $(UNIT_DIR)/$(1)/build.log; exit 1)
+
+$(subst _,-,$(1)): $(UNIT_DIR)/$(1)/obj/$(1)
+	@$$< > $(UNIT_DIR)/$(1)/$(1).log 2>&1 < /dev/null; status=$$$$?; cat $(UNIT_DIR)/$(1)/$(1).log; \
+	  [ $$$$status -eq 0 ] && [ "$$$$(tail -1 $(UNIT_DIR)/$(1)/$(1).log)" = "$(4) PASS" ] && \
+	  ! grep -q '^ERROR' $(UNIT_DIR)/$(1)/$(1).log
+endef
+
+# the register counts driven past 2^32 events cycle by cycle, which no bench run reaches
+$(eval $(call unit_harness,counter_wrap,reg_file,rtl/cliffside_pkg.sv rtl/reg_file.sv,COUNTER WRAP))
+
+# one kernel lane's sum driven past 2^33 by terms of the largest size on one tag, which no bench run reaches
+$(eval $(call unit_harness,lane_sum,kernel_lane,rtl/cliffside_pkg.sv rtl/kernel_lane.sv rtl/sram_256x32.sv tb/models/fakeram7_256x32.sv,LANE SUM))
+
+# the dose update's busy term against the updates inside the unit, which in the chip the root gate's hold hides
+$(eval $(call unit_harness,dose_busy,dose_update,rtl/cliffside_pkg.sv rtl/dose_update.sv,DOSE BUSY))
+
+units: phase-sweep counter-wrap lane-sum dose-busy

@@ -473,8 +473,13 @@ Open items
 The block is not signed off. The release run R13 ended ``SIGNOFF OPEN`` with 27 checks passed and two
 open, both on the pending list, and three gaps in the testbench stand with them there:
 
-- the throughput goal, 1.0141 against 1.0. In the bench workload a shot leaves every 13.20 cycles at 26.03
-  terms an update, about 75.8 M shots/s at 1.0 GHz.
+- the throughput goal, 1.0903 against 1.0 on the workload, the worst of the eight steady streams of
+  runs/throughput.rst (1.0038 to 1.0903). The workload is a raster written in order along x, with x steps
+  of 4 to 12 units and y anywhere in bands 256 units high, in which a shot leaves every 14.83 cycles at
+  27.20 terms an update, about 67.4 M shots/s at 1.0 GHz. Dense shot groups written from their middle
+  outward give 1.0157 (13.32 cycles a shot at 26.22 terms, about 75.1 M shots/s). Rasters of other seeds
+  can be slower than the workload, since the figure of one kind of raster moves by a few percent with the
+  seed.
 - the mutant bar over all modules, 25 of 30 against 26. The five survivors change only the root clock
   gate's enable, which the ports show only as power, and the project's own check of the gating stands in.
 - bit 33 of the lane accumulators, which no chip run reaches; one lane alone is tested past 2^33.

@@ -579,11 +579,15 @@ module cliffside_tb;
   endtask
 
   // runs
+  // the sign-off workload, or with +case=NAME another steady stream measured the same way
   task automatic run_workload();
     logic [31:0] value;
     real cycles_per_shot;
     real neighbors;
-    open_case("workload");
+    string name;
+    if (!$value$plusargs("case=%s", name)) name = "workload";
+    $display("workload case %s", name);
+    open_case(name);
     reg_read_word(ID, id_value);
     check_id(id_value);
     load_tables();

@@ -38,6 +38,7 @@ endef
 bench-models: $(BENCH_MODELS)
 
 $(BENCH_DIR)/verilator/obj/bench: $(BENCH_MODELS) design.json $(wildcard rtl/*.sv tb/*.sv)
+	@mkdir -p $(BENCH_DIR)/verilator
 	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal --x-initial unique --x-assign unique -j $(BENCH_THREADS) --build-jobs $(BENCH_THREADS) \
 	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator/obj -o bench $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) \
 	  > $(BENCH_DIR)/verilator/build.log 2>&1 || (tail -20 $(BENCH_DIR)/verilator/build.log; exit 1)
@@ -45,9 +46,11 @@ $(BENCH_DIR)/verilator/obj/bench: $(BENCH_MODELS) design.json $(wildcard rtl/*.s
 bench-verilator: $(BENCH_DIR)/verilator/obj/bench $(BENCH_DATA)
 	$(call bench_runs,$<,$(BENCH_DIR)/verilator)
 
-# throughput loss count: the bench with the probe bound into it, workload run only
+# throughput loss count: the bench with the probe bound into it, workload run only, on the workload case or
+# another stream (THROUGHPUT_CASE=grouped)
 THROUGHPUT_DIR := build/throughput
 THROUGHPUT_THREADS ?= 4
+THROUGHPUT_CASE ?= workload
 
 .PHONY: throughput
 
@@ -59,12 +62,48 @@ $(THROUGHPUT_DIR)/obj/bench: $(BENCH_MODELS) design.json $(wildcard rtl/*.sv tb/
 
 # passes only with the bench's own verdict and the probe's sum check
 throughput: $(THROUGHPUT_DIR)/obj/bench $(BENCH_DATA)
-	@$< +test=workload +period_ns=$(BENCH_PERIOD_NS) > $(THROUGHPUT_DIR)/workload.log 2>&1 < /dev/null; \
-	grep -E '^(FIGURE|PROBE)' $(THROUGHPUT_DIR)/workload.log; \
-	grep -E '^ERROR|%Error|Assertion failed' $(THROUGHPUT_DIR)/workload.log | head -5; \
-	[ "$$(grep '^BENCH ' $(THROUGHPUT_DIR)/workload.log | tail -1)" = "BENCH PASS" ] && \
-	  grep -q '^PROBE PASS$$' $(THROUGHPUT_DIR)/workload.log && \
-	  ! grep -q -E 'BENCH FAIL|PROBE FAIL|%Error|Assertion failed' $(THROUGHPUT_DIR)/workload.log
+	@log=$(THROUGHPUT_DIR)/$(THROUGHPUT_CASE).log; \
+	$< +test=workload +case=$(THROUGHPUT_CASE) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 < /dev/null; \
+	grep -E '^(FIGURE|PROBE)' $$log; \
+	grep -E '^ERROR|%Error|Assertion failed' $$log | head -5; \
+	[ "$$(grep '^BENCH ' $$log | tail -1)" = "BENCH PASS" ] && \
+	  grep -q '^PROBE PASS$$' $$log && \
+	  ! grep -q -E 'BENCH FAIL|PROBE FAIL|%Error|Assertion failed' $$log
+
+# the throughput figure of every steady stream in tests/cases/streams.txt, each by the workload run on the bench
+# of bench-verilator; a stream fails on a mismatch against the model, on any bench error or on a missing figure
+STREAMS_DIR := build/streams
+STREAMS_LIST := tests/cases/streams.txt
+
+.PHONY: throughput-streams
+
+throughput-streams: $(BENCH_DIR)/verilator/obj/bench $(BENCH_DATA) $(STREAMS_LIST)
+	@mkdir -p $(STREAMS_DIR)
+	@[ -s $(STREAMS_LIST) ] || { echo "no streams in $(STREAMS_LIST)"; exit 1; }
+	@printf '%-22s %-4s %7s %7s %5s %7s %7s  %s\n' stream run cycles terms lanes figure seconds description
+	@failed=0; worst=0; tab=$$(printf '\t'); \
+	while IFS="$$tab" read -r name summary; do \
+	  log=$(STREAMS_DIR)/$$name.log; \
+	  start=$$(date +%s.%N); \
+	  $< +test=workload +case=$$name +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 < /dev/null; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  cycles=$$(sed -n 's/^FIGURE cycles_per_shot \([0-9.]*\)$$/\1/p' $$log); \
+	  terms=$$(sed -n 's/^FIGURE neighbors_per_shot \([0-9.]*\)$$/\1/p' $$log); \
+	  lanes=$$(sed -n 's/^FIGURE lanes \([0-9]*\)$$/\1/p' $$log); \
+	  if [ "$$(grep '^BENCH ' $$log | tail -1)" = "BENCH PASS" ] && \
+	     ! grep -q -E '^ERROR|BENCH FAIL|%Error|Assertion failed' $$log && \
+	     [ -n "$$cycles" ] && [ -n "$$terms" ] && [ -n "$$lanes" ]; then \
+	    figure=$$(awk -v c=$$cycles -v t=$$terms -v l=$$lanes 'BEGIN { printf "%.4f", c * l / (3 * t) }'); \
+	    worst=$$(awk -v a=$$worst -v b=$$figure 'BEGIN { print (b > a ? b : a) }'); \
+	    printf '%-22s %-4s %7s %7s %5s %7s %7.2f  %s\n' "$$name" pass $$cycles $$terms $$lanes $$figure $$seconds "$$summary"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    printf '%-22s %-4s %7s %7s %5s %7s %7.2f  %s\n' "$$name" FAIL "$${cycles:--}" "$${terms:--}" "$${lanes:--}" - $$seconds "$$summary"; \
+	    grep -E '^ERROR|%Error|Assertion' $$log | head -5; \
+	  fi; \
+	done < $(STREAMS_LIST); \
+	echo "worst figure $$worst, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # the register test's exact-edge trials at each of the 63 clk_reg phases that the bench's seeds give; the
 # sign-off bench runs it at one phase (seed 9), since its runs are limited to twelve

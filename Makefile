@@ -223,7 +223,7 @@ SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 
 test:
 	python3 scripts/run_steps.py --keep-going --first platform --built $(FLOW_DIR)/stitch.odb THREADS=6 EQUIV_THREADS=4 UNIT_THREADS=3 \
-	  model-test check-cases ci-place signoff-ci units \
+	  model-test check-cases ci-place signoff-ci units check-power-up \
 	  signoff-early:ci-place equiv-placed:ci-place check-floorplan:equiv-placed
 
 model-test:

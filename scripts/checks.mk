@@ -1,6 +1,6 @@
 include tools/checks.mk
 
-.PHONY: checks check-reset-sim check-reset-sim-netlist check-clock-gating check-scan-shift check-slvt check-utilization check-clock-tree check-idle-power
+.PHONY: checks check-reset-sim check-reset-sim-netlist check-power-up check-clock-gating check-scan-shift check-slvt check-utilization check-clock-tree check-idle-power
 
 CHECK_DIR := build/checks
 CHECK_THREADS ?= 2
@@ -10,7 +10,7 @@ CHECK_CELL_MODELS := $(CHECK_DIR)/models/cells.v
 CHECK_LEFS = $(CELL_LEFS) $(MACRO_LEFS)
 KIT_VERILOG_DIR ?= $(KIT_DIR)/verilog/stdcell
 
-checks: check-reset-sim check-reset-sim-netlist check-clock-gating check-scan-shift check-slvt check-utilization check-clock-tree check-idle-power
+checks: check-reset-sim check-reset-sim-netlist check-power-up check-clock-gating check-scan-shift check-slvt check-utilization check-clock-tree check-idle-power
 
 # cell models
 # the kit models one threshold, so a run-time copy names each cell in every threshold
@@ -33,6 +33,16 @@ check-reset-sim: $(CHECK_CELL_MODELS)
 # statements do
 check-reset-sim-netlist:
 	$(MAKE) check-reset-sim RESET_SIM_DESIGN=$(FINAL_DIR)/$(DESIGN_TOP).v RESET_SIM_NAME=reset-sim-netlist
+
+# power-up from a chosen start state, on the rtl alone, since the bench sets rtl flops by name; the start is
+# known rather than unknown, because unknown edges through the root gate would reset the gated flops early
+POWER_UP_DIR = $(CHECK_DIR)/power_up
+power_up_sources = $(CHECK_RTL) $(CHECK_MACRO_MODELS) tb/cell_models.sv tb/power_up_tb.sv
+
+check-power-up:
+	python3 scripts/run_check.py --name power-up --limit 0 --timeout 600 --log $(POWER_UP_DIR)/rtl.log \
+	  --inputs $(power_up_sources) -- \
+	  $(call check_simulation,$(power_up_sources),power_up_tb,$(POWER_UP_DIR),+check_name=power-up $(zero_start))
 
 # root clock gate on the rtl, with the bench's own clock gate model
 # GATE_SIM_RTL names a folder that holds a copy of the rtl files

@@ -15,6 +15,16 @@ module cliffside_tb;
   localparam int MAX_ERRORS = 10;
   localparam int EDGE_OFFSETS = 48;
   localparam int EDGE_WINDOW = 3;
+  localparam int LOWER_DELAY_MAX = 110;
+  localparam int LOWER_DELAY_STEP = 2;
+  localparam int FALL_OFFSET_MAX = 30;
+  localparam int LONG_RESET_CYCLES = 23;
+  localparam int LOWER_AFTER_ACK = 2;
+
+  // falling clk edges from the clk_reg edge at which the host sees reg_ack to the core reset; the clk_reg side
+  // then sees rst_n low at one edge or at two, and the clk side's hold-off ends in other parts of a clk_reg cycle
+  localparam int RESET_STARTS = 3;
+  localparam int RESET_START_EDGES [RESET_STARTS] = '{1, 3, 7};
 
   // traffic modes of the stall runs, from free flow to a blocked output
   localparam int STALL_MODES = 6;
@@ -42,6 +52,7 @@ module cliffside_tb;
   localparam logic [15:0] ID_PREFIX = 16'h4843;
   localparam logic [3:0] REVISION = 4'd1;
   localparam logic [31:0] ID_VALUE = 32'h4843_0106;
+  localparam logic [31:0] HELD_TOLERANCE = 32'h0000_000b;
 
   logic         clk;
   logic         rst_n;
@@ -537,6 +548,18 @@ module cliffside_tb;
     reg_started = 1;
   endtask
 
+  // power-up: from any start state both shot handshakes are low from the third rising edge of clk that sees
+  // rst_n low, as in every core reset
+  task automatic power_up_outputs();
+    for (int rising = 1; rising <= CORE_RESET_CYCLES; rising++) begin
+      @(posedge clk);
+      @(negedge clk);
+      if (rising > RESET_SYNC_STAGES && (shot_in_ready !== 1'b0 || shot_out_valid !== 1'b0))
+        fail($sformatf("shot_in_ready %b, shot_out_valid %b after rising edge %0d of clk at power-up, with rst_n low from before the first",
+                       shot_in_ready, shot_out_valid, rising));
+    end
+  endtask
+
   task automatic engine_start();
     reg_write_word(CTRL, ENABLE);
   endtask
@@ -757,6 +780,153 @@ module cliffside_tb;
       join
     end
     reg_expect(CTRL, 0, "CTRL after the resets");
+  endtask
+
+  // An access that meets a core reset, then the host's next access at once. With after_ack set, rst_n falls
+  // start falling clk edges after the host sees reg_ack, and the host lowers reg_req delay clk cycles after
+  // rst_n rises. Otherwise rst_n falls delay clk cycles after the clk_reg edge that takes the request, and the
+  // host lowers reg_req two clk_reg cycles after it first sees reg_ack. An acknowledge that rises again after
+  // it fell is a service after the reset.
+  task automatic request_across_reset(input bit after_ack, input int start, input int delay, input int reset_cycles,
+                                      input bit old_write, input bit next_write, inout int served_again);
+    string trial;
+    string old_name;
+    logic [31:0] old_data;
+    logic [31:0] value;
+    logic level;
+    logic level_before;
+    int rises;
+    int cycles;
+    int lower_cycle;
+    bit dropped;
+    bit again;
+    bit reset_started;
+
+    if (old_write) old_name = "CTRL write";
+    else old_name = "TOLERANCE read";
+    if (after_ack)
+      trial = $sformatf("%s with rst_n asserted at falling clk edge %0d after reg_ack was seen and reg_req lowered %0d clk cycles after rst_n rose",
+                        old_name, start, delay);
+    else
+      trial = $sformatf("%s with rst_n asserted %0d clk cycles after the clk_reg edge that took reg_req, for %0d cycles",
+                        old_name, delay, reset_cycles);
+    old_data = ENABLE | STOP;
+
+    // tolerance before the reset, written while idle
+    if (!old_write) begin
+      reg_write_word(CTRL, STOP);
+      wait_idle("before a read across a core reset");
+      reg_write_word(TOLERANCE, HELD_TOLERANCE);
+    end
+
+    @(negedge clk_reg);
+    reg_write = old_write;
+    reg_addr = old_write ? CTRL : TOLERANCE;
+    reg_wdata = old_write ? old_data : 0;
+    reg_req = 1;
+    core_reset_in_request = 0;
+    rises = 0;
+    dropped = 0;
+    again = 0;
+    reset_started = 0;
+    level_before = 0;
+    lower_cycle = -1;
+    fork
+      // core reset
+      begin
+        if (after_ack) begin
+          wait (rises > 0);
+          repeat (start) @(negedge clk);
+        end else begin
+          @(posedge clk_reg);
+          #(delay * clk_period);
+        end
+        rst_n = 0;
+        reset_started = 1;
+        ready_forbidden = 1;
+        if (after_ack) begin
+          repeat (reset_cycles) @(negedge clk);
+          rst_n = 1;
+          repeat (delay) @(negedge clk);
+          reg_req = 0;
+        end else begin
+          #(reset_cycles * clk_period);
+          rst_n = 1;
+        end
+      end
+
+      // host, which takes the access as finished once it has lowered reg_req and seen reg_ack low
+      begin
+        cycles = 0;
+        forever begin
+          @(posedge clk_reg);
+          cycles++;
+          if (cycles > REG_TIMEOUT_CYCLES)
+            fatal($sformatf("%s: reg_ack not low within %0d clk_reg cycles", trial, REG_TIMEOUT_CYCLES));
+          level = reg_ack;
+          if (level && !level_before) begin
+            rises++;
+            again = dropped;
+            if (rises > 2)
+              fail($sformatf("%s: reg_ack rose %0d times for one request", trial, rises));
+            else if (!old_write && again && reg_rdata !== 0)
+              fail($sformatf("%s: the read served again after the reset returns %h, expected 00000000", trial, reg_rdata));
+            else if (!old_write && !again && !reset_started && reg_rdata !== HELD_TOLERANCE)
+              fail($sformatf("%s: the read returns %h, expected %h", trial, reg_rdata, HELD_TOLERANCE));
+            else if (!old_write && !again && reg_rdata !== HELD_TOLERANCE && reg_rdata !== 0)
+              fail($sformatf("%s: the read returns %h, expected %h or 00000000", trial, reg_rdata, HELD_TOLERANCE));
+            if (!after_ack && rises == 1) lower_cycle = cycles + LOWER_AFTER_ACK;
+          end else if (!level && level_before && reg_req) begin
+            dropped = 1;
+          end
+          if (!reg_req && !level) break;
+          level_before = level;
+          if (cycles == lower_cycle) begin
+            if (!reset_started) fatal($sformatf("%s: the host would lower reg_req before rst_n falls", trial));
+            @(negedge clk_reg);
+            reg_req = 0;
+          end
+        end
+      end
+    join
+    if (again) served_again++;
+
+    // next access, on the next falling clk_reg edge, or a cycle later as a slower host would
+    if (!after_ack) @(negedge clk_reg);
+    if (next_write) begin
+      reg_access(1, CTRL, STOP, 0, value);
+      reg_read_word(CTRL, value);
+      if (value !== STOP) fail($sformatf("CTRL reads %h after a write of %h that followed a %s", value, STOP, trial));
+    end else begin
+      reg_access(0, ID, 0, 0, value);
+      if (value !== ID_VALUE) fail($sformatf("ID reads %h in the access that followed a %s", value, trial));
+      if (old_write && again) begin
+        reg_read_word(CTRL, value);
+        if (value !== old_data) fail($sformatf("CTRL reads %h after a %s, served again", value, trial));
+      end
+    end
+  endtask
+
+  // reg_req falls across the clk side's hold-off after a core reset, once as the host sees reg_ack before the
+  // reset and once as it sees it while the reset lowers it, each for a read and a write, then a read and a write
+  task automatic core_reset_withdrawn_requests();
+    int served_again;
+    int trials;
+    served_again = 0;
+    trials = 0;
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int start = 0; start < RESET_STARTS; start++) begin
+        for (int delay = 0; delay <= LOWER_DELAY_MAX; delay += LOWER_DELAY_STEP) begin
+          request_across_reset(1, RESET_START_EDGES[start], delay, CORE_RESET_CYCLES, kind[1], kind[0], served_again);
+          trials++;
+        end
+      end
+      for (int delay = 1; delay <= FALL_OFFSET_MAX; delay++) begin
+        request_across_reset(0, 0, delay, LONG_RESET_CYCLES, kind[1], kind[0], served_again);
+        trials++;
+      end
+    end
+    $display("requests across a core reset: %0d trials, %0d served again", trials, served_again);
   endtask
 
   // register-port resets in each cycle of a transfer, with the engine running
@@ -1278,6 +1448,9 @@ module cliffside_tb;
         fatal($sformatf("run time limit of %0.0f ns reached", run_limit_ns));
       end
     join_none
+    fork
+      power_up_outputs();
+    join_none
 
     $display("test %s, seed %0d, clk period %0.3f ns, clk_reg phase %0.3f ns", test_name, seed, clk_period, reg_phase);
     both_resets();
@@ -1290,6 +1463,7 @@ module cliffside_tb;
       "core_reset": begin
         run_core_reset(0);
         core_reset_during_transfers();
+        core_reset_withdrawn_requests();
         core_reset_with_unconverged();
       end
       "reg_reset": begin

@@ -28,9 +28,11 @@ module clock_control (
     end
   end
 
+  // the reset also opens the gate directly, so that a gate whose enable register powers up at 0 passes the
+  // same reset edge as the ungated flops
   clock_gate u_root_gate (
     .clk(clk),
-    .enable(enable),
+    .enable(enable || !rst_n),
     .test_enable(scan_en),
     .gclk(gclk)
   );

@@ -22,6 +22,7 @@ module reg_port (
   logic request;
   logic forward;
   logic acknowledge_seen;
+  logic [1:0] withdraw_wait;
   logic hold_write;
   logic [15:0] hold_addr;
   logic [31:0] hold_wdata;
@@ -37,14 +38,22 @@ module reg_port (
   assign port_rst_n = rst_reg_n && core_rst_reg_n;
 
   // a new request leaves only once the last acknowledge has returned low
-  assign forward = port_rst_n && reg_req && !request && !reg_ack && !acknowledge_seen;
+  assign forward = port_rst_n && reg_req && !request && !reg_ack && !acknowledge_seen && withdraw_wait == 2'd0;
 
+  // A request whose reg_req falls before reg_ack rises is withdrawn, which after a core reset is the access
+  // that reg_ack answered before the reset. The clk side may have finished it already, and its acknowledge
+  // then falls within four clk cycles of the withdrawal but can still show at the next two clk_reg edges, so
+  // no new request leaves at those edges.
   always_ff @(posedge clk_reg) begin
     if (!port_rst_n) begin
       request <= 1'b0;
       reg_ack <= 1'b0;
+      withdraw_wait <= 2'd0;
     end else if (request) begin
-      if (acknowledge_seen) begin
+      if (!reg_req) begin
+        request <= 1'b0;
+        withdraw_wait <= 2'd2;
+      end else if (acknowledge_seen) begin
         request <= 1'b0;
         reg_ack <= 1'b1;
       end
@@ -52,6 +61,8 @@ module reg_port (
       if (!reg_req) begin
         reg_ack <= 1'b0;
       end
+    end else if (withdraw_wait != 2'd0) begin
+      withdraw_wait <= withdraw_wait - 2'd1;
     end else if (forward) begin
       request <= 1'b1;
     end
@@ -67,7 +78,7 @@ module reg_port (
   end
 
   always_ff @(posedge clk_reg) begin
-    if (request && acknowledge_seen) begin
+    if (request && reg_req && acknowledge_seen) begin
       reg_rdata <= read_data;
     end
   end
@@ -112,8 +123,8 @@ module reg_port (
     .q(request_seen)
   );
 
-  // An access whose request fell while it was pending, which only a register-port reset causes, is
-  // finished but not acknowledged, so that a later request is never acknowledged with its data.
+  // An access whose request fell while it was pending, by a withdrawal or a register-port reset, is finished
+  // but not acknowledged, so that a later request is never acknowledged with its data.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_pending <= 1'b0;

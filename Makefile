@@ -214,8 +214,8 @@ clean-flow:
 # The steps run side by side, each to its own log in build/test. The sign-off checks of the sources start
 # beside the flow, and the steps on the stitched design once it is built. The platform is made first so that
 # no two steps build it at once. Threads are pinned to at most 15 at a time: the flow 6, the sign-off checks of
-# the sources 4 and the unit tests 3, then the early sign-off 3 and equivalence 4, with the floorplan check,
-# whose stages use the flow's 6, after equivalence.
+# the sources 4 and the unit tests 3 with the power-up check 2, then the early sign-off 3, equivalence 4 and the
+# register clock check 2, with the floorplan check, whose stages use the flow's 6, after equivalence.
 SIGNOFF_CONFIG := signoff/cliffside.toml
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 
@@ -224,7 +224,7 @@ SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 test:
 	python3 scripts/run_steps.py --keep-going --first platform --built $(FLOW_DIR)/stitch.odb THREADS=6 EQUIV_THREADS=4 UNIT_THREADS=3 \
 	  model-test check-cases ci-place signoff-ci units check-power-up \
-	  signoff-early:ci-place equiv-placed:ci-place check-floorplan:equiv-placed
+	  signoff-early:ci-place equiv-placed:ci-place check-register-clocks-placed:ci-place check-floorplan:equiv-placed
 
 model-test:
 	python3 -m unittest model/test_model.py

@@ -57,8 +57,11 @@ set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
 
 # resets
-# both resets assert asynchronously and release through reset synchronizers, so the ports keep a bound of
-# one period of their own clock and have no hold check; the input delays only tie each port to its clock
+# each reset port reaches only the first stages of its reset synchronizers and the scan bypass gates, where
+# scan_mode at 0 ends the path. The first stages take assertion and release alike on clock edges, and a level
+# that changes near an edge is taken at that edge or the next, so one period of the port's own clock bounds
+# it and no hold check applies. rst_n's bound of one core period also covers the first stage of the core
+# reset's clk_reg synchronizer. The input delays only tie each port to its clock
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock clk_reg 0 [get_ports rst_reg_n]
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]

@@ -8,8 +8,11 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # shift mode
-# every flop shifts and the reset synchronizers are bypassed, which is the state that the tester holds
-set_case_analysis 1 [get_ports scan_en]
+# every scan flop shifts and the reset synchronizers are bypassed, which is the state that the tester holds.
+# scan_en is held at 1 on the scan flops' enable pins rather than at its port, since the timer passes no
+# rising clock edge through a clock gate whose test enable is a constant 1; the gates' test enables stay
+# live, so every register is clocked, and scan_en is timed into them as a scan port
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SE"]
 set_case_analysis 1 [get_ports scan_mode]
 
 # on-chip variation
@@ -58,9 +61,16 @@ set_input_delay {*}$register -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$register -max 2000 [get_ports {scan_out[15]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[15]}]
 
+# scan enable
+# scan_en is held high through the shift and timed like a chain port of clk, since nearly all the clock gates
+# that it enables are on clk; the few on clk_reg take it as a crossing
+set_input_delay {*}$core -max 2000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+
 # register port crossings
-# the clocks stay asynchronous in shift, so each path between them, the register port's synchronizers and
-# the core reset's clk_reg synchronizer among them, is held to one shift period and has no hold check
+# the clocks stay asynchronous in shift, so each path between them is held to one shift period and has no
+# hold check. Such paths run through the register port's synchronizers and the core reset's clk_reg
+# synchronizer, and from scan_en into the test enables of the clk_reg clock gates
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk_reg] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -to [get_clocks clk_reg]

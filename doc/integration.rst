@@ -338,9 +338,10 @@ maximum delay ignores clock latency. The endpoint counts are those of run R13.
    rst_n           max delay 1,000 ps  4          the first stages of the core reset's two
                                                   synchronizers (2), and two inputs of the scan bypass
                                                   gates, where ``scan_mode`` at 0 ends the path (2).
-                                                  The reset asserts asynchronously and is released
-                                                  through the synchronizers, so one clk period bounds
-                                                  the port.
+                                                  The port reaches nothing else, and the first stages
+                                                  take assertion and release alike on clock edges, so
+                                                  one clk period bounds the port and no hold check
+                                                  applies.
    rst_n           no hold check       4          the same endpoints, for the same reason.
    rst_reg_n       max delay 10 ns     2          the register-port reset synchronizer's first stage
                                                   (1) and one bypass gate input (1). One clk_reg period

@@ -1,6 +1,6 @@
 include tools/checks.mk
 
-.PHONY: checks check-reset-sim check-reset-sim-netlist check-power-up check-clock-gating check-scan-shift check-slvt check-utilization check-clock-tree check-idle-power
+.PHONY: checks check-reset-sim check-reset-sim-netlist check-power-up check-clock-gating check-scan-shift check-slvt check-utilization check-clock-tree check-register-clocks check-idle-power
 
 CHECK_DIR := build/checks
 CHECK_THREADS ?= 2
@@ -10,7 +10,7 @@ CHECK_CELL_MODELS := $(CHECK_DIR)/models/cells.v
 CHECK_LEFS = $(CELL_LEFS) $(MACRO_LEFS)
 KIT_VERILOG_DIR ?= $(KIT_DIR)/verilog/stdcell
 
-checks: check-reset-sim check-reset-sim-netlist check-power-up check-clock-gating check-scan-shift check-slvt check-utilization check-clock-tree check-idle-power
+checks: check-reset-sim check-reset-sim-netlist check-power-up check-clock-gating check-scan-shift check-slvt check-utilization check-clock-tree check-register-clocks check-idle-power
 
 # cell models
 # the kit models one threshold, so a run-time copy names each cell in every threshold
@@ -100,10 +100,7 @@ CHECK_TIMER_SESSION := openroad -no_init -no_splash -exit -threads 1
 # clock trees by mode and corner
 # parasitics by corner as CORNER=FILE; without them, estimated from placement
 CLOCK_TREE_DEF ?= $(FINAL_DIR)/$(DESIGN_TOP).def
-# the timer passes no rising edge through a clock gate whose test enable is held at 1, so the shift tree is
-# timed from a copy of the shift constraints with scan_en left free; the clock network is the same
-CLOCK_TREE_SHIFT_SDC := $(CHECK_DIR)/clock_tree_shift.sdc
-CLOCK_TREE_MODES ?= func=$(FUNC_SDC) shift=$(CLOCK_TREE_SHIFT_SDC)
+CLOCK_TREE_MODES ?= func=$(FUNC_SDC) shift=$(SHIFT_SDC)
 CLOCK_TREE_CORNERS ?= SS FF TT
 CLOCK_TREE_SPEF ?= SS=$(FINAL_DIR)/$(DESIGN_TOP)_SS.spef FF=$(FINAL_DIR)/$(DESIGN_TOP)_FF.spef TT=$(FINAL_DIR)/$(DESIGN_TOP)_TT.spef
 CLOCK_TREE_OUT ?= $(CHECK_DIR)/clock_tree
@@ -115,18 +112,29 @@ CLOCK_TREE_PORTS ?= shot_* reg_*
 CLOCK_TREE_BRANCHES ?= clk=root_gate,root_gate_other,ungated,ungated_other,macros_north,macros_south,ports,ports_in,ports_out \
   clk_reg=ungated,ungated_other,ports,ports_in,ports_out
 
-$(CLOCK_TREE_SHIFT_SDC): $(SHIFT_SDC)
-	@mkdir -p $(dir $@)
-	grep -v '^set_case_analysis 1 \[get_ports scan_en\]' $< > $@
-	! cmp -s $< $@
-
-check-clock-tree: $(TECH_LEF) $(CLOCK_TREE_SHIFT_SDC)
+check-clock-tree: $(TECH_LEF)
 	python3 scripts/check_clock_tree.py --def $(CLOCK_TREE_DEF) --lefs $(TECH_LEF) $(CHECK_LEFS) \
 	  $(foreach mode,$(CLOCK_TREE_MODES),--mode $(subst =, ,$(mode))) \
 	  $(foreach corner,$(CLOCK_TREE_CORNERS),--corner $(corner) $(call corner_libs,$(corner))) \
 	  $(foreach spef,$(CLOCK_TREE_SPEF),--spef $(subst =, ,$(spef))) --estimate --rc $(PLATFORM_DIR)/setRC.tcl \
 	  --clocks clk clk_reg --root-gate $(CLOCK_TREE_ROOT_GATE) --ports $(foreach port,$(CLOCK_TREE_PORTS),'$(port)') --branches $(CLOCK_TREE_BRANCHES) \
 	  --openroad '$(CHECK_TIMER_SESSION)' --jobs $(CHECK_THREADS) --out $(CLOCK_TREE_OUT)
+
+# a rising clock edge at every flop and macro clock pin in each mode
+# the timer passes no rising edge through a clock gate whose test enable is held at 1, and the registers
+# behind such a gate then drop out of that mode's setup and hold checks
+REGISTER_CLOCKS_DEF ?= $(FINAL_DIR)/$(DESIGN_TOP).def
+REGISTER_CLOCKS_MODES ?= func=$(FUNC_SDC) shift=$(SHIFT_SDC)
+
+check-register-clocks: $(TECH_LEF)
+	python3 scripts/check_register_clocks.py --def $(REGISTER_CLOCKS_DEF) --lefs $(TECH_LEF) $(CHECK_LEFS) \
+	  --libs $(call corner_libs,SS) $(foreach mode,$(REGISTER_CLOCKS_MODES),--mode $(subst =, ,$(mode))) \
+	  --openroad '$(CHECK_TIMER_SESSION)' --jobs $(CHECK_THREADS) --out $(CHECK_DIR)/register_clocks
+
+# the same on the placed design of CI, with ideal clocks
+.PHONY: check-register-clocks-placed
+check-register-clocks-placed: $(FLOW_DIR)/stitch.odb
+	$(MAKE) --no-print-directory check-register-clocks REGISTER_CLOCKS_DEF=$(FLOW_DIR)/stitch.def CHECK_DIR=$(CHECK_DIR)/placed
 
 # idle against workload power, standard cells only
 # the netlist is simulated for each window and then timed, from its DEF and parasitics where they are given; each

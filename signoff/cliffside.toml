@@ -80,7 +80,7 @@ reason = "held address, data and read data, sampled only under the synchronized 
 scheme = "reset"
 from = ["rst_n", "rst_reg_n"]
 modes = ["func"]
-reason = "asynchronous resets, released through reset synchronizers"
+reason = "reset levels, taken on clock edges for assertion and release alike by two-flop reset synchronizers; each port reaches only their first stages and the scan bypass gates"
 
 [[crossing]]
 scheme = "other"

@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work with only the requirements and the plan at hand, and a
 second time by reading the plan against the requirements; a later table holds a fault of the plan that
 the first whole sign-off run found, and the last one the faults that the project's own checks and bench
-found in the RTL. Two last tables hold the review of three changes proposed for throughput and the review of
-ECO 1 (release 1.1). Each row of the others gives the failing case, its severity,
+found in the RTL. Three last tables hold the review of three changes proposed for throughput, the review of
+ECO 1 (release 1.1) and the faults mended in release 1.2. Each row of the others gives the failing case, its severity,
 the fix now in the specification, and the test or run that covers it. Results of those tests are in the
 README and under runs/.
 
@@ -71,8 +71,9 @@ Second review
          natural choices hang or depend on timing              still finds the row full is not listed and
                                                                sets a sticky bit; removal uses the listed
                                                                flag and ignores an absent slot
-   S3    a table write outside idle held the         serious   such a write is acknowledged at once,       bench run tables
-         register port, so the stop bit could no               discarded, and sets a sticky error bit;
+   S3    a table write outside idle held the         serious   such a write is acknowledged with the       bench run tables
+         register port, so the stop bit could no               usual latency, without waiting for idle,
+                                                               discarded, and sets a sticky error bit;
          longer be set; stop waited for the next               stop acts at once when no stripe is open
          stripe's end
    S4    out-of-order grants could park a term at a  serious   a term is granted only when its dose will   dose loop assertion; every bench
@@ -173,7 +174,9 @@ ECO 1 (release 1.1)
 ECO 1 adds STATUS bit 4 and the UNCONVERGED count to the routed release 1.0 layout (runs/eco1.rst). Its
 definition was reviewed by working concrete cases through it, and the planned change (RTL, the cones to
 copy, placement, clock and scan hook-up) was then reviewed again, before its patch was written, with only
-the requirements, the interface specification and the plan at hand.
+the requirements, the interface specification and the plan at hand. From release 1.2 on, ECO 1's changes
+are part of the RTL, the bench and the model, and its patches, layout stage and configuration are kept for
+the record (they run at commit 05f3d18).
 
 .. table::
 
@@ -193,7 +196,7 @@ the requirements, the interface specification and the plan at hand.
          shot_out_ready's input delay at logic or              and the set and the count come one edge     in the cycle of a set (run
          disagrees with the RTL by one cycle                   later, as SHOTS_OUT counts                  registers), and at all 63
                                                                                                            clk_reg phases (make
-                                                                                                           eco-phase-sweep)
+                                                                                                           phase-sweep)
    E4    repair resizes a 1.0 driver of new load,    moderate  repair adds new buffers only; the stage     frozen check of the ECO's
          which then moves; the router also reroutes            restores any 1.0 cell that repair touched   configuration, and its goals
          neighbouring nets                                     and fails if one still moved or changed     on the frozen figures
@@ -218,4 +221,41 @@ the requirements, the interface specification and the plan at hand.
    E11   the clock leaf was to be chosen before the  minor     new flops are placed on their data first,   clocks and clock_tree checks
          new flop was placed                                   then join the leaf of a nearby 1.0 flop on  of the ECO's configuration
                                                                the same clock root
+   ====  ==========================================  ========  ==========================================  ==============================
+
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of the RTL with ECO 1 in it and the mends below. Each fault was found by
+working a case through the interface specification and the RTL, and each new test was seen to fail on the
+RTL of release 1.1.
+
+.. table::
+
+   ====  ==========================================  ========  ==========================================  ==============================
+   id    failing case                                severity  fix                                         covered by
+   ====  ==========================================  ========  ==========================================  ==============================
+   R1    a host that keeps reg_req high after        serious   the clk_reg side withdraws a forwarded      bench run core reset: 792
+         reg_ack and lowers it during the 64-cycle             request when reg_req falls before reg_ack   trials of a read or a write,
+         hold-off after a core reset: the clk_reg              rises, raises reg_ack only while reg_req    with reg_req falling across
+         side forwards the answered access again,              is high, and forwards nothing for the next  the hold-off, each followed
+         the clk side serves it after the hold-off,            two clk_reg edges, at which an acknowledge  by the host's next access
+         and its reg_ack answers the host's next               of the withdrawn access may still show
+         access, which is never performed
+   R2    the root gate's enable register powers up   moderate  the synchronized core reset also opens the  make check-power-up, from that
+         at 0: the gated flops take the reset one              gate directly (enable or not reset), as L1  start state; each bench run's
+         edge after the ungated ones, and                      intended                                    power-up edge check
+         shot_out_valid stays high for the 3rd and
+         4th edges after rst_n falls
+   R3    shift mode held scan_en at 1 on the clock   serious   the case analysis holds the scan flops'     make check-register-clocks,
+         gates' test enables, and the timer passed             enable pins only, so every register is      on the routed block and, in
+         no rising edge through them: shift setup              clocked and scan_en is timed into the       CI, on the placed design
+         and hold covered 25 clk and 57 clk_reg                gates as a scan port
+         registers of 26,884
+   R4    the reset exceptions gave asynchronous      minor     the reason now says that each reset port    written reasons only
+         assertion as their reason                             reaches only the synchronizers' first
+                                                               stages and the scan bypass gates
+   R5    the throughput figure came from one shot    moderate  the case generator writes eight steady      make throughput-streams
+         pattern, and a raster written in order                streams, and the workload is the worst of
+         runs slower                                           them (runs/throughput.rst)
    ====  ==========================================  ========  ==========================================  ==============================

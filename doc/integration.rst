@@ -191,8 +191,10 @@ that the block's registers are clocked with the chip's senders and receivers.
    reset      minimum length        effect
    =========  ====================  ==============================================================
    rst_n      16 ``clk`` cycles     empties the engine, clears CTRL, TOLERANCE, the curve, the
-                                    counters and the sticky bits, holds ``shot_in_ready``,
-                                    ``shot_out_valid`` and ``reg_ack`` low, keeps the kernel tables
+                                    counters and the sticky bits, holds ``reg_ack`` low, keeps the
+                                    kernel tables. ``shot_in_ready`` and ``shot_out_valid`` are low
+                                    from the third rising edge of ``clk`` after ``rst_n`` falls
+                                    until the reset ends, and a shot taken before then is lost.
    rst_reg_n  4 ``clk_reg`` cycles  clears the register port's ``clk_reg`` side, holds ``reg_ack``
                                     low
    =========  ====================  ==============================================================
@@ -211,9 +213,12 @@ length is counted with that reset's clock running. At power-up the chip should:
 The ``clk`` side takes no request until 64 ``clk`` cycles after ``rst_n`` is released, because the
 ``clk_reg`` side takes the core reset up to three ``clk_reg`` cycles after ``rst_n`` falls. An access
 started earlier simply waits for ``reg_ack``. Either reset may also be applied alone at any time. A
-request that is outstanding during a core reset waits and is served after it. A request that is
-outstanding during a register-port reset is dropped, and a write may or may not have taken effect, so the
-host starts the handshake again. The interface specification ("Resets") gives the full rules.
+request that is outstanding during a core reset waits and is served after it. An access whose
+``reg_ack`` rose before the core reset is performed again if ``reg_req`` is still high after the reset,
+and is withdrawn, without a further ``reg_ack``, if ``reg_req`` falls first. A request that is outstanding
+during a register-port reset is withdrawn, and a write may or may not have taken effect, so the host
+starts the handshake again, with ``reg_req`` low when ``rst_reg_n`` is released. The interface
+specification ("Resets") gives the full rules.
 
 ``scan_mode`` passes both resets around their synchronizers, so that the tester drives them directly.
 In functional mode ``scan_en`` and ``scan_mode`` must be held low. Timing holds them at zero by case
@@ -385,10 +390,12 @@ Programming
 -----------
 
 Kernel tables, the sensitivity curve and the tolerance are loaded over the register port while the
-engine is idle. The engine is idle when ``CTRL.stop`` has taken effect and every accepted shot has been
-emitted to the output buffer. A core reset clears CTRL, so the engine is then neither stopped nor idle.
-An access takes about four ``clk_reg`` cycles from ``reg_req`` to ``reg_ack`` while the core is awake,
-and a kernel read one more. After power-up or a core reset the host:
+engine is idle. The engine is idle when ``CTRL.stop`` has taken effect and every accepted shot has
+entered the two-word output buffer, so up to two words may still wait on ``shot_out`` while STATUS reads
+idle. A core reset clears CTRL, so the engine is then neither stopped nor idle. An access takes at most
+four ``clk_reg`` cycles from the rising edge of ``clk_reg`` that samples ``reg_req`` high to the first one
+that samples ``reg_ack`` high, and a kernel read that is served at most five. After power-up or a core
+reset the host:
 
 #. writes 0x2 to CTRL (stop), which stops the engine at once when no stripe is open,
 #. reads STATUS until bit 0 (idle) is 1,
@@ -409,8 +416,10 @@ host reloads from step 3 and writes 0x1 to CTRL.
    =====================================  ==========================================================
    access                                 outcome
    =====================================  ==========================================================
-   KERNEL, CURVE or TOLERANCE write       acknowledged at once and discarded, ``table_error`` set
-   KERNEL read                            acknowledged at once with zero, ``table_error`` set
+   KERNEL, CURVE or TOLERANCE write       acknowledged with the usual latency, without waiting for
+                                          idle, and discarded; ``table_error`` set
+   KERNEL read                            acknowledged with zero, with the usual latency and without
+                                          waiting for idle; ``table_error`` set
    CURVE or TOLERANCE read                served
    any other register                     served
    =====================================  ==========================================================

@@ -46,9 +46,10 @@ time and does not depend on ``shot_in_valid`` in the same cycle. ``shot_out_vali
 word unchanged, until the word moves, and every corrected word moves exactly once, in input order, however
 long ``shot_out_ready`` is held low.
 
-``shot_in_ready`` is low while ``rst_n`` is asserted, until ``CTRL.enable`` is set, while the engine is
-stopped, and whenever the engine cannot start another entry. A word offered to a full engine simply waits.
-``shot_out_valid`` is low while ``rst_n`` is asserted.
+``shot_in_ready`` is low until ``CTRL.enable`` is set, while the engine is stopped, and whenever the engine
+cannot start another entry. A word offered to a full engine simply waits. At a core reset,
+``shot_in_ready`` and ``shot_out_valid`` are low from the third rising edge of ``clk`` after ``rst_n`` falls
+until the reset ends. A shot taken before then is lost with the reset.
 
 A shot leaves once 515 later entries have entered. The last shots of a stripe leave without further
 input, because a shot with ``eos`` set is followed by 515 bubbles. A shot whose write time lies 32 or more
@@ -66,8 +67,13 @@ An access is a four-phase handshake on ``clk_reg``:
    ``reg_ack`` is high.
 #. The host lowers ``reg_req``, and the block then lowers ``reg_ack``.
 
-An access takes about four ``clk_reg`` cycles from ``reg_req`` to ``reg_ack`` when the core is awake, and
-a kernel read one more.
+At the specified clocks an access takes at most four ``clk_reg`` cycles, counted from the rising edge of
+``clk_reg`` that samples ``reg_req`` high to the first rising edge that samples ``reg_ack`` high. The bound
+holds whether or not the clock gate must open first. A kernel read that is served waits three more ``clk``
+cycles for lane 0's table and takes at most five. No other access waits on the engine, so a refused table
+access also takes at most four. An access that waits for a reset is bounded under "Resets". ``clk_reg`` may
+stop between accesses, while ``reg_req`` and ``reg_ack`` are low.
+
 Addresses are word addresses. An address that is not in the map reads zero, and a write to it is
 acknowledged and ignored.
 
@@ -95,6 +101,10 @@ acknowledged and ignored.
 Unused bits read zero. A write to STATUS that clears a sticky bit in the same cycle as the engine sets it
 leaves the bit set. A kernel write goes to every lane's table, and a kernel read returns lane 0's copy.
 
+SHOTS_IN counts a shot at the second rising edge of ``clk`` after its transfer. TERMS counts a term when it
+is granted to a lane. The first and second updates of an epoch can be granted after that epoch's output
+word has left, and every term is counted by the time STATUS reads idle.
+
 Bit 97 of an output word is the convergence flag of the shot's third update, so an output word with bit 97
 clear carries a dose that did not settle within three updates. Such words are counted as SHOTS_OUT counts
 every word: the transfer (``shot_out_valid`` and ``shot_out_ready`` high at a rising edge of ``clk``) is
@@ -112,17 +122,19 @@ Accesses that meet the engine
    ==========================================  =====================================================
    case                                        outcome
    ==========================================  =====================================================
-   KERNEL, CURVE or TOLERANCE write while      acknowledged at once, discarded, ``table_error`` set
-   the engine is not idle
-   KERNEL read while not idle                  acknowledged at once with zero, ``table_error`` set
+   KERNEL, CURVE or TOLERANCE write while      acknowledged with the usual latency, without waiting
+   the engine is not idle                      for idle; discarded, ``table_error`` set
+   KERNEL read while not idle                  acknowledged with zero, with the usual latency and
+                                               without waiting for idle; ``table_error`` set
    CURVE or TOLERANCE read while not idle      served
    CTRL.stop set while a stripe is open        shots are taken up to and including the ``eos``
                                                shot, then ``shot_in_ready`` stays low
    CTRL.stop set while no stripe is open       ``shot_in_ready`` is low from the next cycle on
    CTRL.enable cleared during a stripe         no further shot is taken until it is set again;
                                                shots already taken leave as usual
-   twelfth shot listed in one bin              the shot is corrected but listed in no bin, and
-                                               ``bin_overflow`` is set
+   a shot whose bin-index row holds 11 slots   the shot is corrected but listed in no bin, and
+   after the purge (bins 32 columns or 16      ``bin_overflow`` is set
+   rows apart share a row)
    output held not ready                       the engine stalls, and the clock stays on while a
                                                word waits; no word is lost or repeated
    STATUS write of 1 to bit 4 at the edge at   ``unconverged`` stays set (release 1.1)
@@ -141,7 +153,9 @@ Resets
    ===========  ===========================  ============================================================
    rst_n        16 ``clk`` cycles            empties the engine and clears CTRL, TOLERANCE, the curve,
                                              the counters and the sticky bits; ``shot_in_ready`` and
-                                             ``shot_out_valid`` low; ``reg_ack`` held low
+                                             ``shot_out_valid`` low from the third rising edge of ``clk``
+                                             after ``rst_n`` falls until the reset ends, and a shot
+                                             taken before then is lost; ``reg_ack`` held low
    rst_reg_n    4 ``clk_reg`` cycles         clears the register port's ``clk_reg`` side; ``reg_ack`` low
    ===========  ===========================  ============================================================
 
@@ -152,22 +166,40 @@ also reaches the register port's ``clk_reg`` side through a two-flop reset synch
 holds ``reg_ack`` low from two ``clk_reg`` cycles after ``rst_n`` falls until two after it rises. Each
 minimum length is counted with that reset's clock running.
 
-A core reset alone leaves the register port's ``clk_reg`` side running. A request that is outstanding
-while the core is in reset waits, with ``reg_ack`` low, and is served once the core leaves reset, against
-the reset state. If ``reg_ack`` had already risen when ``rst_n`` was asserted, it falls, and the access is
-served again after the reset. The kernel tables keep their contents through a core reset.
-
-A register-port reset alone leaves the engine running. A request that is outstanding when ``rst_reg_n``
-is asserted is dropped. A write that was outstanding may have taken effect or not. After the reset the
-host starts again from step 1 of the handshake.
-
 After ``rst_n`` is released, ``shot_in_ready`` stays low until the tables are loaded and ``CTRL.enable`` is
-set. A register access may start in the first ``clk_reg`` cycle after either reset ends, and is served
-once both sides are out of reset. The core side takes no request until 64 ``clk`` cycles after the core
-reset ends, since the ``clk_reg`` side takes the core reset up to three ``clk_reg`` cycles after ``rst_n``
-falls. The core side thus never acts on a request that the ``clk_reg`` side forwarded before taking the
-reset, nor on an unknown one at power-up; a request that is still outstanding is forwarded again after
-the reset and served as above.
+set. The kernel tables keep their contents through a core reset.
+
+A register access may start in the first ``clk_reg`` cycle after either reset ends, and is served once
+both sides are out of reset. The core side takes no request until 64 ``clk`` cycles after the core reset
+ends, since the ``clk_reg`` side takes the core reset up to three ``clk_reg`` cycles after ``rst_n`` falls.
+The core side thus never acts on a request that the ``clk_reg`` side forwarded before taking the reset,
+nor on an unknown one at power-up. A request that is outstanding while the core is in reset waits, with
+``reg_ack`` low, and is served after the hold-off, against the reset state.
+
+An access that waits for a reset is counted from the end of that reset. After the 64-cycle hold-off that
+follows a core reset, the first rising edge of ``clk_reg`` that samples ``reg_ack`` high comes at most five
+``clk_reg`` cycles later. After a register-port reset alone it comes at most five ``clk_reg`` cycles after
+the reset ends, or six for a kernel read that is served. A table access that waits for a core reset is
+refused, because the reset clears CTRL and the engine is not idle again until ``CTRL.stop`` is set.
+
+An access whose ``reg_ack`` rose before a core reset sees ``reg_ack`` fall with the reset, and then ends in
+one of two ways:
+
+- If ``reg_req`` is still high when the register port leaves the core reset, the access is performed
+  again after the hold-off (a write is written again, or refused if it is a table write), and ``reg_ack``
+  rises again.
+- If ``reg_req`` falls before ``reg_ack`` rises again, the access is withdrawn. ``reg_ack`` does not rise
+  for it again, and it is performed again only if ``reg_req`` was still high when the hold-off ended,
+  because the core side has then taken it. A withdrawn kernel write can thus still be refused, with
+  ``table_error`` set.
+
+In both cases the host's next access is served as itself.
+
+A register-port reset alone leaves the engine running. ``reg_req`` must be low when ``rst_reg_n`` is
+released. A request that is outstanding when the reset takes effect is withdrawn in the same way.
+``reg_ack`` does not rise for it after the reset, and it is performed only if the core side took it before
+the withdrawal reached it, so a write may have taken effect or not. After the reset the host starts again
+from step 1 of the handshake.
 
 Clock gating
 ------------

@@ -199,13 +199,15 @@ Control and idle
 
 The engine accepts shots while ``CTRL.enable`` is set and it is not stopped. Setting ``CTRL.stop`` stops
 the engine at once if no stripe is open, and otherwise right after the shot with ``eos`` set is accepted.
-A stripe is open from its first accepted shot to its ``eos`` shot. The engine is idle when it is stopped
-and every accepted shot has been emitted to the output buffer. Clearing ``CTRL.stop`` restarts it.
+``CTRL.stop`` acts on its value when the ``eos`` shot is taken, so a stop that is cleared before then has
+no effect. A stripe is open from its first accepted shot to its ``eos`` shot. The engine is idle when it is
+stopped and every accepted shot has entered the two-word output buffer, so up to two words may still wait
+on ``shot_out`` while STATUS reads idle. Clearing ``CTRL.stop`` restarts the engine.
 
 Kernel table accesses, curve writes and tolerance writes are served only while the engine is idle, so every
 shot of a stripe sees the tables as they stood when the stripe began. Such an access outside idle is
-acknowledged at once, a write is discarded, a read returns zero, and the sticky status bit
-``table_error`` is set. Other registers are served at any time.
+acknowledged with the usual latency, without waiting for idle. A write is discarded, a read returns zero,
+and the sticky status bit ``table_error`` is set. Other registers are served at any time.
 
 Resets
 ------
@@ -228,6 +230,15 @@ At ``LANES = 6`` each lane takes one kernel term per cycle. An epoch with three 
 1.0 GHz. The window store's banks give 96 geometry accesses and 96 dose accesses in those 12 cycles, against
 77 and 80 needed (72 terms, three target reads, one removal read, one entry write, and on the dose side
 three write-backs).
+
+In a steady stream of shots an epoch takes at least 10 cycles, however few its terms, because the bin
+index is busy in every one of them. The searches of the three targets read two rows each, and each of
+these reads takes both bin-index memories for a cycle. The entry's bin update takes four more cycles
+(removal read, insert read, removal write and insert write), in which no search read can start. So at
+most about 100 M shots/s leave at 1.0 GHz, and below about 20 terms an update this floor, not the lanes,
+sets the rate. Where the slot's previous occupant is not a listed shot, as before the window first wraps, the
+bin update takes two cycles, and the floor is the nine cycles that a shot's entry takes through ingest
+(its bin update, then its entry write).
 
 The figure of merit is ``cycles_per_shot x LANES / (3 x terms_per_update)`` over a stream in steady state,
 which is 1.0 when no lane cycle is lost.
@@ -334,7 +345,8 @@ Output order
 ^^^^^^^^^^^^
 
 The third update of shot ``t`` can finish before that of shot ``t - 1``. ``shot_emit`` holds finished
-words in a small buffer indexed by entry and sends them in entry order.
+words in an eight-entry buffer indexed by entry and passes them in entry order to the two-word output
+buffer, which drives ``shot_out``.
 
 Size
 ^^^^

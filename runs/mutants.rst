@@ -122,7 +122,9 @@ windows of 2,000 cycles. On a copy of the RTL with each survivor's change made b
    search busy without its pipeline term (mutant 1)       pass, 0 misses
    =====================================================  =============================================
 
-So the check catches four of the five. Mutant 1 survives it too: a target in the search always holds a
+So the check catches four of the five. The same copies made of release 1.2's RTL, whose root gate also
+opens on the synchronized reset, gave the same results (4, 4, 39,972 and 15 misses, and a pass for mutant
+1), and sign-off's mutant check of the CI set on that RTL left the same five survivors. Mutant 1 survives it too: a target in the search always holds a
 tag, and the update tracker keeps the gate open while any tag is in use, so the search's pipeline term
 never alone holds the gate open in this run, nor, by reading the RTL, in any other. These copies were made by hand and are not the command's mutants, and the judgement on mutant 1 is not
 a proof.

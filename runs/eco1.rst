@@ -8,7 +8,9 @@ bench changes are the patches ``eco/eco1/rtl.patch`` and ``eco/eco1/bench.patch`
 ``scripts/eco_sources.py`` applies to a copy of the sources in build/eco1/src, and the layout change is the
 stage ``flow/eco.tcl``. The layout signed off below is run R14, built at six threads on the working tree of
 commit 6bfd1d1, whose later commits change no input of it. The release run of 1.1 from a clean checkout
-(run R15, runs/signoff_r15.rst) rebuilt this layout byte for byte and gave the same sign-off figures.
+(run R15, runs/signoff_r15.rst) rebuilt this layout byte for byte and gave the same sign-off figures, and
+run R16 (runs/signoff_r16.rst) compared them with the record. From release 1.2 on, ECO 1's changes are in
+the sources, so the make targets named below (``make eco-*``) and the patches run at commit 05f3d18.
 
 The change
 ----------

@@ -5,8 +5,8 @@ The writer's data-path chip carries four instances of ``cliffside``, one for eac
 Each instance is a hard block with its own clock tree, power grid and scan chains, built on the same
 seven-metal ASAP7 stack as the chip, which has nothing above M7. The ports and registers are defined in
 the Cliffside-HC interface specification. This document gives what the chip needs to place, feed, time,
-program and test the block. Figures that depend on the layout come from the routed design of run R13 and
-are marked with it.
+program and test the block. Figures that depend on the layout come from the release 1.2 layout (run R17)
+and are marked with it.
 
 Outline and pins
 ----------------
@@ -19,21 +19,21 @@ Every signal pin is a shape 0.024 um wide that reaches 0.084 um into the block f
 routing track of its layer. On M4 and M5 the tracks have a pitch of 0.048 um and an offset of 0.012 um
 from the block origin.
 
-.. table:: Signal pins (run R13, centres in um from the block origin)
+.. table:: Signal pins (release 1.2 layout, run R17, centres in um from the block origin)
 
    ==============================================  =====  =====  ===============================  =====
    pins                                            edge   layer  position                         count
    ==============================================  =====  =====  ===============================  =====
    shot_in_data, shot_in_valid, shot_in_ready      west   M4     y 45.228 to 122.316              130
-                                                                 (valid 63.180, ready 65.100)
-   shot_out_data, shot_out_valid, shot_out_ready   east   M4     y 57.708 to 108.588              130
-                                                                 (valid 100.620, ready 100.716)
+                                                                 (valid 72.204, ready 70.956)
+   shot_out_data, shot_out_valid, shot_out_ready   east   M4     y 60.684 to 110.220              130
+                                                                 (valid 102.636, ready 103.116)
    clk                                             south  M5     x 147.804                        1
-   scan_en                                         south  M5     x 164.748                        1
-   rst_reg_n, rst_n, scan_mode                     south  M5     x 237.612, 240.780, 241.452      3
-   register port (reg_*) and clk_reg               south  M5     x 242.988 to 281.772             84
-                                                                 (clk_reg 255.852)
-   scan_in, scan_out                               south  M5     x 16.620 to 295.308              32
+   scan_en                                         south  M5     x 154.956                        1
+   scan_mode, rst_n, rst_reg_n                     south  M5     x 216.588, 217.068, 223.980      3
+   register port (reg_*) and clk_reg               south  M5     x 243.660 to 266.220             84
+                                                                 (clk_reg 253.548)
+   scan_in, scan_out                               south  M5     x 18.348 to 297.804              32
    ==============================================  =====  =====  ===============================  =====
 
 The abstract view and the routed DEF give the position of every pin. The north edge carries no signal
@@ -111,17 +111,17 @@ Routing over the block
 Nothing may be routed over the block. The routed design uses every layer from M1 to M7 across the whole
 outline, and the chip has no layer above M7.
 
-.. table:: Layer use in the routed DEF (run R13)
+.. table:: Layer use in the routed DEF (release 1.2 layout, run R17)
 
    =====  =================  ================================================================
    layer  signal wire (mm)   supply
    =====  =================  ================================================================
    M1     pin access only    rails on every row
-   M2     169.5              follow-pins on every row
-   M3     279.5
-   M4     264.2              the macros' own supply bars
-   M5     156.9              straps 0.408 um wide every 2.4 um a net, 0.120 um over the macros
-   M6     100.3              straps 0.544 um wide every 2.56 um a net, 43% of the layer
+   M2     168.1              follow-pins on every row
+   M3     271.1
+   M4     269.2              the macros' own supply bars
+   M5     151.5              straps 0.408 um wide every 2.4 um a net, 0.120 um over the macros
+   M6     101.4              straps 0.544 um wide every 2.56 um a net, 43% of the layer
    M7     37.7               straps 0.544 um wide every 1.92 um a net, 57% of the layer
    =====  =================  ================================================================
 
@@ -139,7 +139,7 @@ block's supply pins are those ends, each as wide as its strap (0.544 um) and 1.0
 The grid script (``flow/grid.tcl``) builds the straps and their pins, and the power grid document derives
 their widths and pitches.
 
-.. table:: Supply pins (run R13, centres in um from the block origin)
+.. table:: Supply pins (release 1.2 layout, run R17, centres in um from the block origin)
 
    ====  =====  ============  ==========================================  =============
    net   layer  edges         positions                                   pins per edge
@@ -157,12 +157,12 @@ continuations with M7 straps, as the block joins its own at every crossing. In t
 table these straps run over the routes, which use M2 to M5.
 
 Sign-off computes the static drop with every strap end held at the supply, so its figures hold only when
-the chip feeds every end. In run R13 the worst drop was 1.79% on VDD (12.5 mV) and 1.87% on VSS (13.1 mV),
-against the block's limit of 2.5% of 0.7 V, with the block drawing 195 mW in the workload, about 280 mA a
+the chip feeds every end. In run R17 the worst drop was 1.88% on VDD (13.1 mV) and 1.93% on VSS (13.5 mV),
+against the block's limit of 2.5% of 0.7 V, with the block drawing 192 mW in the workload, about 275 mA a
 rail. The power is an estimate, because the macros are counted at fixed figures (2 mW for each 256x32,
 3 mW for each 256x64 and 5 mW for each 256x128). The chip's drop up to the strap ends adds to the block's.
-If the chip holds 2.5% from its supply to the block's cells, its own grid may drop at most 0.71 points
-(5.0 mV) on VDD and 0.63 points (4.4 mV) on VSS at the block's current.
+If the chip holds 2.5% from its supply to the block's cells, its own grid may drop at most 0.62 points
+(4.4 mV) on VDD and 0.57 points (4.0 mV) on VSS at the block's current.
 
 Clocks and resets
 -----------------
@@ -171,17 +171,17 @@ Clocks and resets
 
    =======  ============  ==========  =======  ==================================
    clock    pin           functional  shift    mean arrival at the registers (ps)
-                                               SS / TT / FF, run R13
+                                               SS / TT / FF, run R17
    =======  ============  ==========  =======  ==================================
-   clk      M5, x 147.80  1.0 GHz     100 MHz  287.6 / 221.1 / 185.2
-   clk_reg  M5, x 255.85  100 MHz     100 MHz  127.8 / 96.7 / 79.6
+   clk      M5, x 147.80  1.0 GHz     100 MHz  277.2 / 214.1 / 180.3
+   clk_reg  M5, x 253.55  100 MHz     100 MHz  115.3 / 87.1 / 71.7
    =======  ============  ==========  =======  ==================================
 
 The two clocks are asynchronous. The arrival is the mean over the flops' clock pins of each clock, each
-taken midway between its early and late arrival, on the routed wires of R13 with the functional
-constraints. The macros' clock pins and the clock gates are left out of the mean. The kit has one RC set,
-so one extraction serves all three corners, and the loads of the macros' clock pins come from their
-typical-only view at each corner.
+taken midway between its early and late arrival, on the routed wires of the release 1.2 layout (run R17)
+with the functional constraints. The macros' clock pins and the clock gates are left out of the mean. The
+kit has one RC set, so one extraction serves all three corners, and the loads of the macros' clock pins
+come from their typical-only view at each corner.
 The chip's clock tree should treat each clock pin as a sink with this delay, as the timing views do, so
 that the block's registers are clocked with the chip's senders and receivers.
 
@@ -253,13 +253,14 @@ on. In sign-off every input is driven by a BUFx2_ASAP7_75t_R cell and every outp
    ============================================  ==========  ========  ===========
 
 The scan ports carry nothing in functional mode and have a budget only so that every port is timed. In
-shift mode both clocks run at 10 ns, the scan ports have 2,000 ps against their chain's clock, and every
-other port keeps its functional budget. ``rst_n`` and ``rst_reg_n`` are bounded to one period of their own
-clock up to the first synchronizer stage, with no hold check, as the exception tables below give.
+shift mode both clocks run at 10 ns, the scan ports have 2,000 ps against their chain's clock, ``scan_en``
+has 2,000 ps against ``clk``, and every other port keeps its functional budget. ``rst_n`` and
+``rst_reg_n`` are bounded to one period of their own clock up to the first synchronizer stage, with no
+hold check, as the exception tables below give.
 
 The budgets count from the registers' clock, not from the clock pin, so the chip must deliver the block's
 clock early by the block's insertion delay. A sender clocked together with the block's clock pin would
-launch its next word about 290 ps (SS) before the block's registers are clocked, which fails hold unless
+launch its next word about 280 ps (SS) before the block's registers are clocked, which fails hold unless
 the wire delay covers it. The hand-off constraints below and the timing views state the same budgets
 against the clock pins.
 
@@ -299,28 +300,28 @@ output's maximum is its budget less the early arrival and its minimum the negati
 build reads each file back and checks that every port is constrained and times as the sign-off
 constraints do.
 
-.. table:: Port delays of the hand-off constraints at SS, functional mode (make views on run R13)
+.. table:: Port delays of the hand-off constraints at SS, functional mode (make views on run R17)
 
    ============================================  ====================  ===========  ===========
    ports                                         delay                 maximum      minimum
                                                                        (ps)         (ps)
    ============================================  ====================  ===========  ===========
-   shot_in_valid, shot_in_data                   input, clk            759.4        265.8
-   shot_in_ready                                 output, clk           184.2        -309.4
-   shot_out_valid, shot_out_data                 output, clk           134.2        -309.4
-   shot_out_ready                                input, clk            709.4        265.8
-   reg_req, reg_write, reg_addr, reg_wdata       input, clk_reg        5,137.1      118.6
-   reg_ack, reg_rdata                            output, clk_reg       4,881.4      -137.1
+   shot_in_valid, shot_in_data                   input, clk            749.4        255.0
+   shot_in_ready                                 output, clk           195.0        -299.4
+   shot_out_valid, shot_out_data                 output, clk           145.0        -299.4
+   shot_out_ready                                input, clk            699.4        255.0
+   reg_req, reg_write, reg_addr, reg_wdata       input, clk_reg        5,124.4      106.0
+   reg_ack, reg_rdata                            output, clk_reg       4,894.0      -124.4
    ============================================  ====================  ===========  ===========
 
-At SS the reference register sees ``clk`` at 265.8 ps early and 309.4 ps late, and ``clk_reg`` at
-118.6 ps and 137.1 ps.
+At SS the reference register sees ``clk`` at 255.0 ps early and 299.4 ps late, and ``clk_reg`` at
+106.0 ps and 124.4 ps.
 
 Timing exceptions
 ^^^^^^^^^^^^^^^^^
 
-Every exception of the two modes covers the register port's crossings or a reset input, and every
-maximum delay ignores clock latency. The endpoint counts are those of run R13.
+Every exception of the two modes covers a crossing between the clocks or a reset input, and every
+maximum delay ignores clock latency. The endpoint counts are those of the release 1.2 layout (run R17).
 
 .. table:: Exceptions in functional mode (constraints/func.sdc)
 
@@ -340,18 +341,19 @@ maximum delay ignores clock latency. The endpoint counts are those of run R13.
                                                   stage of the core reset's ``clk_reg`` synchronizer
                                                   (1), which ``rst_n`` reaches.
    clk to clk_reg  no hold check       34         the same endpoints, for the same reason.
-   rst_n           max delay 1,000 ps  4          the first stages of the core reset's two
-                                                  synchronizers (2), and two inputs of the scan bypass
-                                                  gates, where ``scan_mode`` at 0 ends the path (2).
+   rst_n           max delay 1,000 ps  3          the first stages of the core reset's two
+                                                  synchronizers (2), and one input of the scan bypass
+                                                  gates, where ``scan_mode`` at 0 ends the path (1).
                                                   The port reaches nothing else, and the first stages
                                                   take assertion and release alike on clock edges, so
                                                   one clk period bounds the port and no hold check
                                                   applies.
-   rst_n           no hold check       4          the same endpoints, for the same reason.
+   rst_n           no hold check       2          the two first stages, for the same reason. The bypass
+                                                  gate input has no hold check.
    rst_reg_n       max delay 10 ns     2          the register-port reset synchronizer's first stage
                                                   (1) and one bypass gate input (1). One clk_reg period
                                                   bounds the port.
-   rst_reg_n       no hold check       2          the same endpoints, for the same reason.
+   rst_reg_n       no hold check       1          the first stage, for the same reason.
    ==============  ==================  =========  ======================================================
 
 .. table:: Exceptions in shift mode (constraints/shift.sdc)
@@ -359,32 +361,47 @@ maximum delay ignores clock latency. The endpoint counts are those of run R13.
    ==============  ==================  =========  ======================================================
    from, to        exception           endpoints  endpoints covered and reason
    ==============  ==================  =========  ======================================================
-   clk_reg to clk  max delay 10 ns     1          the request synchronizer's first stage. The clocks
-                                                  stay asynchronous in shift, and one shift period
-                                                  bounds the crossing.
-   clk_reg to clk  no hold check       1          the same endpoint, for the same reason.
-   clk to clk_reg  max delay 10 ns     54         the register port's ``clk_reg`` flops (53) and the
-                                                  first stage of the core reset's ``clk_reg``
-                                                  synchronizer (1). With the synchronizers bypassed,
-                                                  ``rst_n``, which is timed on ``clk``, reaches them
-                                                  directly.
-   clk to clk_reg  no hold check       54         the same endpoints, for the same reason.
-   rst_n           max delay 10 ns     6,047      every flop with a synchronous reset on either clock,
-                                                  which ``scan_mode`` connects to ``rst_n``. One shift
-                                                  period bounds the port.
-   rst_n           no hold check       6,047      the same endpoints, for the same reason.
-   rst_reg_n       max delay 10 ns     54         the register port's ``clk_reg`` flops (53) and the
+   clk_reg to clk  max delay 10 ns     50         the request synchronizer's first stage (1), and the
+                                                  address, write data and write flag registers (49) that
+                                                  sample the held request. The clocks stay asynchronous
+                                                  in shift, and one shift period bounds the crossing.
+   clk_reg to clk  no hold check       50         the same endpoints, for the same reason.
+   clk to clk_reg  max delay 10 ns     94         the register port's ``clk_reg`` flops (87), the first
+                                                  stage of the core reset's ``clk_reg`` synchronizer
+                                                  (1), and the test enables of the six ``clk_reg`` clock
+                                                  gates (6). The flops take the read data and the
+                                                  acknowledge from ``clk``, and with the synchronizers
+                                                  bypassed ``rst_n``, which is timed on ``clk``, reaches
+                                                  them directly. ``scan_en``, which is timed as a scan
+                                                  port of ``clk``, reaches the gates.
+   clk to clk_reg  no hold check       94         the same endpoints, for the same reason.
+   rst_n           max delay 10 ns     6,084      the flops on either clock whose next state ``rst_n``
+                                                  sets once ``scan_mode`` bypasses the synchronizers
+                                                  (6,081), the first stages of the core reset's two
+                                                  synchronizers (2), and the enable of the root clock
+                                                  gate (1), which the core reset opens. One shift period
+                                                  bounds the port.
+   rst_n           no hold check       6,084      the same endpoints, for the same reason.
+   rst_reg_n       max delay 10 ns     56         the register port's ``clk_reg`` flops (55) and the
                                                   register-port reset synchronizer's first stage (1).
                                                   One shift period bounds the port.
-   rst_reg_n       no hold check       54         the same endpoints, for the same reason.
+   rst_reg_n       no hold check       56         the same endpoints, for the same reason.
    ==============  ==================  =========  ======================================================
 
-The counts were made with OpenROAD on the routed DEF of R13, read with the technology, cell and macro LEFs,
-the SS Liberty and each mode's constraints as sign-off reads them, with the clocks propagated. For each
-exception the setup and hold paths with its own ``-from`` and ``-to`` were listed, one path for each
-endpoint, and the distinct endpoints were counted. The clocks match 26,795 register clock pins on ``clk``
-(26,771 flops and the 24 macros) and 89 on ``clk_reg``. Neither mode has a multicycle path. Case analysis
-sets the mode (``scan_en`` and ``scan_mode`` at 0 in functional mode and 1 in shift).
+The counts were made with OpenROAD on the routed DEF of the release 1.2 layout (run R17), read with the
+technology, cell and macro LEFs, the SS Liberty and each mode's constraints as sign-off reads them, with the
+clocks propagated. For each exception the setup and hold paths with its own ``-from`` and ``-to`` were
+listed, one path for each endpoint, and the distinct endpoints were counted. The timer reports no path
+that a no-hold exception removes, so the hold paths were listed with those exceptions lifted in that
+session alone. In both modes the clocks match 26,829 register clock pins on ``clk`` (26,805 flops and the
+24 macros) and 91 on ``clk_reg``. Neither mode has a multicycle path.
+
+Case analysis sets the mode. In functional mode it holds ``scan_en`` and ``scan_mode`` at 0. In shift it
+holds ``scan_mode`` and the SE pins of the 26,890 scan flops at 1. It leaves ``scan_en`` live, because the
+timer passes no rising clock edge through a gate whose test enable is a constant 1, so every register is
+clocked in shift too. ``scan_en`` has no exception of its own. It is timed as a scan port of ``clk``, with
+2,000 ps outside, into the test enables of all 1,923 clock gates, and the six gates on ``clk_reg`` take it
+as a crossing.
 
 Programming
 -----------
@@ -435,53 +452,58 @@ Every flop except the six of the reset synchronizers is a mux-D scan flop. The f
 location into 16 chains, one clock to a chain, and chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``.
 
-.. table:: Scan chains (run R13, 26,854 flops)
+.. table:: Scan chains (release 1.2 layout, run R17, 26,890 flops)
 
    =======  =======  ===============  =========================================
    chains   clock    flops a chain    polarity
    =======  =======  ===============  =========================================
-   0 to 14  clk      1,784 or 1,785   chains of 1,785 flops invert
-   15       clk_reg  85               inverts
+   0 to 14  clk      1,786 or 1,787   chains of 1,787 flops invert
+   15       clk_reg  87               inverts
    =======  =======  ===============  =========================================
 
-Chains 0, 2, 5, 7, 10 and 12 hold 1,784 flops and the other clk chains 1,785. The kit's scan flops have
-only an inverting output, so a chain with an odd number of flops inverts. The chain order is written with
-the layout (``scan_chains.txt`` in the flow's report folder). R13 keeps the chain order of R12, and the
-project's shift simulation flushed every chain of R13's routed netlist (runs/signoff_r13.rst).
+Chains 0 and 7 hold 1,786 flops and the other clk chains 1,787. The kit's scan flops have only an
+inverting output, so a chain with an odd number of flops inverts. The chain order is written with the
+layout (``scan_chains.txt`` in the flow's report folder), and the project's shift simulation flushed every
+chain of the routed netlist of the release 1.2 layout (run R17).
 
 For shift, ``scan_mode`` and ``scan_en`` are held high and both clocks run at 100 MHz. Chains 0 to 14
-shift on ``clk`` and chain 15 on ``clk_reg``, so the tester pulses both, and 1,785 shift cycles load every
-chain. ``scan_en`` is the test enable of the root clock gate and of every gate inferred in synthesis, so
-shift clocks every flop. ``scan_mode`` passes the resets around their synchronizers. In shift the scan
-ports have 2.0 ns outside against their chain's clock. The 24 SRAM macros are outside the chains, and the
-block holds no memory test logic. Only the functional and shift modes are constrained, so capture is not
-timed.
+shift on ``clk`` and chain 15 on ``clk_reg``, so the tester pulses both, and 1,787 shift cycles load every
+chain. ``scan_en`` is the test enable of the root clock gate and of every gate inferred in synthesis
+(1,923 gates in all, six of them on ``clk_reg``), so shift clocks every flop, and the shift constraints
+time it into those test enables as a scan port of ``clk``. ``scan_mode`` passes the resets around their
+synchronizers. In shift the scan ports have 2.0 ns outside against their chain's clock. The 24 SRAM
+macros are outside the chains, and the block holds no memory test logic. Only the functional and shift
+modes are constrained, so capture is not timed.
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 is release 1.0 with ECO 1, which adds STATUS bit 4 (``unconverged``), the UNCONVERGED count at
-0x0007 and the revision field of ID (bits 11:8, 1 in release 1.1). The interface specification gives the
-fields. Software tells the releases apart by the revision field.
+Release 1.2 is a new layout (run R17) of the RTL with ECO 1 in it and two mends. The register port
+withdraws a request that ``reg_ack`` answered before a core reset, and the root clock gate is open while
+the core reset is asserted. The interface specification gives both. Release 1.1 was ECO 1 made on
+release 1.0's routed layout.
 
-The change was made on release 1.0's routed layout (runs/eco1.rst), so nothing at the boundary moves. The
-outline, every signal and supply pin, the pin order and the placement of every release 1.0 cell are
-unchanged, and the abstract LEF of release 1.1 equals that of release 1.0 byte for byte. The supply grid
-was not touched. The timing views and hand-off constraints are written again from the ECO's layout, and
-its clock trees, whose cells and places are unchanged, carry 34 more sinks and some rerouted wires. At SS
-the reference register of the hand-off constraints now sees ``clk`` at 265.2 ps early and 310.5 ps late
-(release 1.0: 265.8 ps and 309.4 ps) and ``clk_reg`` at 117.0 ps and 138.6 ps (118.6 ps and 137.1 ps),
-so every port delay moves by less than 2 ps. A chip that was timed against release 1.0's views should be
-timed again against release 1.1's, which are committed in ``views/eco1``.
+The outline is the frozen one of every release (die 306.720 x 209.520 um, core 302.400 x 205.200 um),
+and the supply pins and grid are unchanged. The signal pins keep their names, directions, edges, layers
+and shapes, but they were placed again for the new layout. Of the 381 signal pins only ``clk`` and 36
+shot data pins keep their positions. The other 344 stand elsewhere on the same edge, and the order along
+each edge has changed. The abstract LEF of release 1.2 therefore differs from that of releases 1.0 and
+1.1, which are equal, in the signal pin positions alone. Its size, obstructions and supply pins are the
+same. The chip's routes to the block must follow the pin table above.
 
-The new flops all joined scan chain 13, which now holds 1,819 flops, so a full load takes 1,819 shift
-cycles. The other chains are as in release 1.0.
+A chip that was timed against the views of release 1.0 or 1.1 must be timed again against those of
+release 1.2, which are committed in ``views/``. The clock arrivals, the port delays of the hand-off
+constraints and the scan chains are those given above.
+
+The revision field of ID (bits 11:8) tells release 1.0 (0) from releases 1.1 and 1.2 (1). The register
+map is unchanged from release 1.1, so ID reads 0x4843_0106 in both, and software cannot tell release 1.2
+from release 1.1 by ID.
 
 Open items
 ----------
 
-The block is not signed off. The release run R13 ended ``SIGNOFF OPEN`` with 27 checks passed and two
-open, both on the pending list, and three gaps in the testbench stand with them there:
+The block is not signed off. The release run R17 ended ``SIGNOFF OPEN`` with 27 checks passed and two open,
+the throughput goal and the mutant bar, and the items below stand on the pending list:
 
 - the throughput goal, 1.0903 against 1.0 on the workload, the worst of the eight steady streams of
   runs/throughput.rst (1.0038 to 1.0903). The workload is a raster written in order along x, with x steps

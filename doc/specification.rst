@@ -463,7 +463,7 @@ Clocking
    mode   clk                     clk_reg                      case analysis
    =====  ======================  ===========================  =====================
    func   1.0 ns                  10.0 ns, asynchronous        scan_en 0, scan_mode 0
-   shift  10.0 ns                 10.0 ns                      scan_en 1, scan_mode 1
+   shift  10.0 ns                 10.0 ns                      scan flops' SE 1, scan_mode 1
    =====  ======================  ===========================  =====================
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes. Timing is signed off at SS (0.63 V,
@@ -478,16 +478,19 @@ wake and busy terms of the interface specification's "Clock gating" section, hel
 the OR of every unit that holds work, the dose pipeline among them, which holds an update for six cycles
 after the tracker has freed its tag at the read of the lane sums (design review C2). Synthesis adds
 enable gates inside the gated branch. Every gate's test enable is scan_en, so shift clocks every
-flop. The tree balances the gated and ungated branches against each other. At SS the mean clock arrivals
-of the registers behind the root gate alone, behind a further gate, on the ungated clock and behind gates on
-the ungated clock lie within 4 ps of one another (284.7 to 288.1 ps in run R13). The macro
+flop. The shift constraints hold the scan flops' SE pins at 1 rather than scan_en, because the timer
+passes no rising edge through a gate whose test enable is a constant 1, and they time scan_en into the
+test enables as a scan port. The tree balances the gated and ungated branches against each other. At SS
+the mean clock arrivals of the registers behind the root gate alone, behind a further gate, on the
+ungated clock and behind gates on the ungated clock lie within 4 ps of one another (276.3 to 279.8 ps in
+the release 1.2 layout, run R17). The macro
 clock pins are clocked early on purpose. Each macro gets a buffer of its own, fed from the register tree
 two levels above the leaf buffer nearest to its clock pin and placed halfway to the pin. A macro hung on a
 leaf came up to 150 ps late where that leaf stood far away, and a late macro clock needs hold buffers at
 every macro input. An early one costs little, because every macro input and output has a register of its
-own. At SS the macro pins of the south row arrive on average 27 ps before the registers and those of the
-north row 16 ps before them (260.8 and 272.2 ps against 288.1 ps in run R13, 261.0 and 263.7 ps in
-R12). clk_reg has its own small tree.
+own. At SS the macro pins of the south row arrive on average 11 ps before the registers behind the root
+gate and those of the north row 5 ps before them (266.8 and 273.1 ps against 277.7 ps in run R17; 260.8
+and 272.2 ps against 288.1 ps in release 1.0's run R13). clk_reg has its own small tree.
 
 The register port crosses between the clocks through two-flop synchronizers on the request and the
 acknowledge, with the held address, data and read data sampled only under a synchronized level. Both

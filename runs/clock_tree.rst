@@ -161,3 +161,7 @@ The release run R13 (runs/signoff_r13.rst) built the same commit's flow from a c
 threads. Its routed DEF is byte for byte that of the clock-tree trial, and the check on it gave the
 trial's figures above at every mode and corner. Sign-off's own clock check passed on R13 with 11.3 ps of
 port-register skew at SS (at most 50) and 28.0 ps of clock slew at TT (at most 60).
+
+From release 1.2 shift.sdc holds the scan flops' SE pins instead of scan_en, so shift mode clocks every
+register through the gates, and the check reads the committed file, with no copy that drops the scan_en
+line.

@@ -5,7 +5,7 @@ One row a run and stage: setup at SS (func), hold at SS and FF, on estimated wir
 and on extracted wires after detailed routing. Run records: runs/layout_to_gds.rst (interim netlist, R1
 to R5), runs/sizing.rst, runs/throughput.rst, runs/timing.rst, runs/signoff_first.rst, runs/rtl_freeze.rst
 runs/signoff_r9.rst, runs/signoff_r10.rst, runs/signoff_r11.rst, runs/signoff_r12.rst, runs/clock_tree.rst,
-runs/signoff_r13.rst, runs/eco1.rst and runs/signoff_r15.rst.
+runs/signoff_r13.rst, runs/eco1.rst, runs/signoff_r15.rst, runs/signoff_r16.rst and runs/signoff_r17.rst.
 
 .. table::
 
@@ -53,6 +53,11 @@ runs/signoff_r13.rst, runs/eco1.rst and runs/signoff_r15.rst.
    R14    ECO 1        ECO route     met       0            0 / 0       0         0      126,158   20,342.2
    R15    d0c51bc      route         met       0            0 / 0       0         0      125,896   20,309.6
    R15    ECO 1        ECO route     met       0            0 / 0       0         0      126,158   20,342.2
+   R16    ECO 1        ECO route     met       0            0 / 0       0         0      126,158   20,342.2
+   R17    1.2          placement     -36.3     -0.05        0 / --      --        --     120,057   19,527.8
+   R17    1.2          clock tree    met       0            0 / 0       --        --     124,359   20,315.1
+   R17    1.2          global route  met       0            0 / 0       0         --     126,528   20,442.6
+   R17    1.2          route         met       0            0 / 0       0         0      126,528   20,442.6
    =====  ===========  ============  ========  ===========  ==========  ========  =====  ========  ===========
 
 The R1 to R5 rows are on copies of the RTL taken while it was being written, and judge the stages, not the
@@ -107,4 +112,15 @@ slack 10.1 ps at FF, as R13's.
 
 R15 is the release run of 1.1 (runs/signoff_r15.rst), commit a7be623 built from a clean checkout. Its
 release 1.0 and ECO 1 layouts equal R13's and R14's byte for byte, so its rows repeat theirs.
+
+R16 is a second release run of 1.1 (runs/signoff_r16.rst), commit 05f3d18 built from a clean checkout,
+whose ECO 1 layout equals R14's byte for byte.
+
+R17 is release 1.2 (runs/signoff_r17.rst), a new run of the whole flow on the RTL with ECO 1 in it and
+the mends of design review R1 and R2, at the same outline, grid and settings, built from a clean checkout
+of commit 91c7ba6 and equal byte for byte to the working-tree build before it. Its placement misses setup
+by 36.3 ps with ideal clocks, inside the placed design's bar of 50 ps, and the tree and the repair after it
+meet. Its global route has 18 edges over the adjusted capacity and no overflow. After routing the flow's
+own timing has 277.2 ps of clk insertion at SS and 115.3 ps for clk_reg, and the worst hold slack on the
+routed wires is 11.0 ps. Synthesis through the GDS and the views took 7 minutes at six threads.
 

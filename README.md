@@ -10,64 +10,66 @@ to M7, at 1.0 GHz, with six kernel lanes and 24 SRAM macros.
 
 ![Routed layout](doc/images/layout.png)
 
-**Release 1.0.** Every figure below comes from commit e9ba132, built and signed off from a clean checkout
-with build/ empty by `make signoff SIGNOFF_FLAGS=--record` (run R13, runs/signoff_r13.rst), unless the run
+**Release 1.2.** Every figure below comes from commit 91c7ba6, built and signed off from a clean checkout
+with build/ empty by `make signoff SIGNOFF_FLAGS=--record` (run R17, runs/signoff_r17.rst), unless the run
 column names another source. The sign-off ended `SIGNOFF OPEN`: 27 checks passed, and the two that
 failed, the throughput goal and the mutant bar over all modules, are on the pending list with their
 figures and causes. **The block is not signed off**, since only `SIGNOFF PASS` is.
 
 | target (requirements) | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, no negative slack | slack check passed; +28.8 ps worst setup (func, SS) | R13, sign-off |
-| hold at SS and FF, both modes | no negative slack | slack check passed; +9.0 ps worst hold (FF, func and shift), +30.2 ps at SS | R13, sign-off |
-| placed design | worst slack no worse than -50 ps | met at SS after global placement, ideal clocks; the placement check passed | R13 placement, sign-off |
-| static IR drop, each rail | at most 2.5% | VDD 1.79% (12.5 mV), VSS 1.87% (13.1 mV) (doc/power_grid.rst) | R13, sign-off |
-| throughput figure: cycles per shot x lanes / (3 x terms per update) | at most 1.0 | 1.0141 (13.197 cycles a shot, 26.03 terms an update, 6 lanes); best of three attempts 1.0120 | R13, sign-off; attempts in runs/throughput.rst |
-| terms per update in the workload | at least 24 | 26.03 | R13, sign-off |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, no negative slack | slack check passed; +29.9 ps worst setup (func, SS) | R17, sign-off |
+| hold at SS and FF, both modes | no negative slack | slack check passed with every register timed in both modes; +10.1 ps worst hold (FF, func and shift), +33.2 ps at SS | R17, sign-off |
+| placed design | worst slack no worse than -50 ps | -36.3 ps at SS after placement and its repair, ideal clocks; the placement check passed | R17 placement, sign-off |
+| static IR drop, each rail | at most 2.5% | VDD 1.88% (13.1 mV), VSS 1.93% (13.5 mV) (doc/power_grid.rst) | R17, sign-off |
+| throughput figure: cycles per shot x lanes / (3 x terms per update) | at most 1.0 | 1.0903 on the workload, a raster written in order along x with x steps of 4 to 12 units in bands 256 units high (14.826 cycles a shot, 27.20 terms an update, 6 lanes); 1.0038 to 1.0903 over the eight steady streams of runs/throughput.rst, 1.0157 on dense shot groups; three attempts, on the grouped workload, reached 1.0120 at best | R17, sign-off; make throughput-streams |
+| terms per update in the workload | at least 24 | 27.20 | R17, sign-off |
 | dose loop, last term's dose read to new dose visible | at most 12 cycles | 12 cycles on every update (RTL assertion) | bench, built with assertions |
-| logic cells at synthesis | 100,000 planned in the limits, at most 150,000 | 109,662 (125,896 cells routed); the size check passes; cells by unit in the specification | R13, sign-off; make sizing |
-| outline | about 3:2, 52% at RTL freeze; die at most 64,264 um2 | die 306.720 x 209.520 um (64,264 um2, 1.46:1), core 302.400 x 205.200 um; 51.7% from synthesis, 54.66% routed | R13, sign-off and own check |
-| SLVT share of standard-cell instances | at most 35% | 9.22% | R13, own check |
-| idle standard-cell power against full load | at most 15% | 1.06% (0.688 mW idle against 64.80 mW in the workload, standard cells at TT) | R13, own check |
-| clock tree, func at SS | (reported) | clk 231.6 to 330.9 ps insertion, 99.3 ps skew with the derates (R12: 117.3 ps), branch means within 4 ps for the registers and the macros 16 to 27 ps early by design; clk_reg 116.4 to 139.2 ps, 22.8 ps; shift the same | R13, own check |
-| port registers' clock skew | at most 50 ps at SS | 11.3 ps (352 port registers of clk) | R13, sign-off |
-| pin edges | shot in west, shot out east, register port south | as required | R13, floorplan check |
-| layers | signals M2 to M7, nothing above M7 | nothing above M7 in the platform, the routed DEF, the GDS or the abstract LEF | R13, stack check |
-| router DRC, antennas | none | 0 router violations, 0 antenna violations; sign-off DRC passed | R13, sign-off |
-| scan | every chain shifts | 16 chains, 26,854 flops, all shift | R13, own check |
-| reset | no control output unknown after reset | none on the RTL or the routed netlist | R13, own four-state check |
-| clock gating | as the interface specification's "Clock gating" section | passes on the RTL | R13, own check |
-| mutants | 26 of 30 and 14 of 20 | 25 of 30 and 14 of 20 | R13, sign-off |
-| coverage | 90% lines and branches | 99.8% lines, 99.4% branches | R13, sign-off |
-| hand-off views | rebuilt views equal the committed ones | abstract LEF and Liberty at SS, TT and FF equal | R13, sign-off |
+| logic cells at synthesis | 100,000 planned in the limits, at most 150,000 | 111,514 (126,528 cells routed); the size check passes; cells by unit in the specification (release 1.0) | R17, sign-off; make sizing |
+| outline | about 3:2, 52% at RTL freeze; die at most 64,264 um2 | die 306.720 x 209.520 um (64,264 um2, 1.46:1), core 302.400 x 205.200 um; 51.9% from synthesis, 54.87% routed | R17, sign-off and own check |
+| SLVT share of standard-cell instances | at most 35% | 10.36% | R17, own check |
+| idle standard-cell power against full load | at most 15% | 1.41% (0.862 mW idle against 61.31 mW in the workload, standard cells at TT) | R17, own check |
+| clock tree, both modes at SS | (reported) | clk 228.9 to 318.4 ps insertion, 89.5 ps skew with the derates, register branch means within 4 ps (276.3 to 279.8 ps) and the macros 5 to 11 ps early by design; clk_reg 104.2 to 125.7 ps, 21.5 ps; shift the same | R17, own check |
+| port registers' clock skew | at most 50 ps at SS | 9.1 ps (354 port registers of clk) | R17, sign-off |
+| pin edges | shot in west, shot out east, register port south | as required (the layout is new, so 344 of the 381 signal pins lie at new places on their edges) | R17 layout, floorplan check in CI |
+| layers | signals M2 to M7, nothing above M7 | nothing above M7 in the platform, the routed DEF, the GDS or the abstract LEF | R17, stack check |
+| router DRC, antennas | none | 0 router violations, 0 antenna violations; sign-off DRC passed | R17, sign-off |
+| scan | every chain shifts | 16 chains, 26,890 flops, all shift | R17, own check |
+| reset | no control output unknown after reset | none on the RTL or the routed netlist | R17, own four-state check |
+| power-up | shot outputs low from the third clk edge of rst_n | met from a closed root gate and a set output valid register | R17, own check |
+| clock gating | as the interface specification's "Clock gating" section | passes on the RTL | R17, own check |
+| register clocks | every register clocked in both modes | a rising arrival at all 26,920 register clock pins in func and shift | R17, own check |
+| mutants | 26 of 30 and 14 of 20 | 25 of 30 and 14 of 20 | R17, sign-off |
+| coverage | 90% lines and branches | 99.93% lines, 99.63% branches | R17, sign-off |
+| hand-off views | rebuilt views equal the committed ones | abstract LEF and Liberty at SS, TT and FF equal | R17, sign-off |
 
 The SRAM macros have a typical-only Liberty view, so the slack of paths that touch them, the power and
 the drop are estimates, as sign-off notes. No port arc of the block's own Liberty views passes through a
 macro, so those views rest on the cells' corner views alone.
 
-**Release 1.1** adds STATUS bit 4 (`unconverged`, sticky), the UNCONVERGED count at 0x0007 and the
-revision field of ID (1), as the interface specification gives them. It was made as ECO 1 on release 1.0's
-routed layout, which stays buildable as it is (`make release-1.0`, `make signoff-1.0`). The RTL, bench and
-model changes are patches in eco/eco1 that make applies to a copy under build/eco1, and the layout change is
-the scripted stage flow/eco.tcl, with its own sign-off configuration signoff/cliffside_eco1.toml
-(runs/eco1.rst, design review E1 to E11).
+## Releases
 
-The release run of 1.1 (run R15, runs/signoff_r15.rst) built commit a7be623 from a clean checkout with
-build/ empty by `make signoff SIGNOFF_FLAGS=--record`, and its layouts of release 1.0 and of ECO 1 equal
-the working-tree runs R13 and R14 byte for byte. ECO 1 added 646 cells and removed 384, moved or resized
-none of release 1.0's, and rerouted 2,017 nets, all within its goals. Its sign-off passed 28 checks,
-frozen and equivalence with the patched synthesis among them, with setup +29.2 ps at SS, hold +9.0 ps at
-FF, 195.3 mW and 1.875% drop, and wrote its 21 figures to runs/signoff.csv. It ended `SIGNOFF FAIL`:
-mutants and the throughput goal are open as in release 1.0, and record failed only on the pending row that
-stood for the record this run wrote, which is now removed. The project's eight own checks pass on both
-layouts. The pins and the abstract LEF are those of release 1.0. The release 1.0 configuration's run beside
-it was stopped by the system for lack of memory, so `make signoff` now runs the two one after another, and
-release 1.0 was signed off again alone in the same checkout, `SIGNOFF OPEN` with 27 passed and R13's
-figures (runs/signoff_r15.rst). No whole run has yet compared the ECO's figures with its committed record.
-**Release 1.1 is not signed off**,
-since only `SIGNOFF PASS` is.
+| release | what it is | signed off by | record |
+|---|---|---|---|
+| 1.0 | RTL d0c51bc, the first layout | R13, `SIGNOFF OPEN` (27 passed) | runs/signoff_r13.rst |
+| 1.1 | ECO 1 on release 1.0's routed layout: STATUS bit 4 (`unconverged`), the UNCONVERGED count at 0x0007 and ID revision 1 | R15 and R16, `SIGNOFF OPEN` (29 passed, the record compared) | runs/signoff_r15.rst, runs/eco1.rst |
+| 1.2 | a new layout of the RTL with ECO 1 in it and the mends of design review R1 to R5 | R17, `SIGNOFF OPEN` (27 passed) | runs/signoff_r17.rst |
 
-![ECO 1 cells](doc/images/eco1_area.png)
+Release 1.2 mends two faults of releases 1.0 and 1.1 and three weaknesses of their constraints and
+measurements (design review R1 to R5). After a core reset, the register port served a request that `reg_ack` had answered before the
+reset and gave its answer to the host's next access; it now withdraws a request whose `reg_req` falls
+before `reg_ack` rises. A root clock gate that powered up closed let `shot_out_valid` stay high for two
+edges of a power-up reset; the synchronized reset now opens the gate. Shift-mode timing had stopped at
+the clock gates, and now clocks every register. The throughput figure is taken on the worst of eight
+steady streams instead of one pattern. The register map is that of release 1.1, so ID still reads
+0x4843_0106. The outline and the pin edges are those frozen at RTL freeze, but the layout is new and 344 of
+the 381 signal pins lie at new places on their edges, so a chip must be routed to the block and timed
+against the views in views/ again (the integration notes, "Releases").
+
+ECO 1's patches, make include (eco/), layout stage (flow/eco.tcl) and configuration
+(signoff/cliffside_eco1.toml) are kept as the record of release 1.1 and are outside the build and CI. They
+run at commit 05f3d18, where `make signoff` builds and signs off releases 1.0 and 1.1 and
+`make signoff-1.0` release 1.0 alone, and views/eco1 holds release 1.1's views.
 
 ## Documents
 
@@ -87,83 +89,88 @@ The test command, which CI runs on every landing, is
     make test
 
 It runs the model's own tests, checks that the committed cases equal a fresh generation, runs the
-sign-off command's lock, design, bench, coverage and mutant checks for release 1.0 and, on the patched
-sources, for ECO 1, ECO 1's phase sweep and unit harnesses (`make eco-units`), the flow through global placement and scan stitching with its constraint, placement
-and supply checks, the equivalence check of that netlist against the RTL, the early sign-off on the placed
-design, and the floorplan and scan check. The independent steps run side by side with pinned thread counts
-(17 min 51 s on a clean clone of 1ed707d, against an aim of 20 minutes). It prints one line a step and a closing
+sign-off command's lock, design, bench, coverage and mutant checks, the phase sweep and unit harnesses
+(`make units`) and the power-up check, the flow through global placement and scan stitching with its
+constraint, placement and supply checks, the register clock check of both modes on that placed design,
+the equivalence check of its netlist against the RTL, the early sign-off on the placed design, and the
+floorplan and scan check. The independent steps run side by side with pinned thread counts (17 min 56 s on a
+clean clone of b4cffbb, beside a sign-off run, against an aim of 20 minutes). It prints one line a step and a closing
 `N passed, N failed` line.
 
 `make views` builds the routed block and the hand-off set into build/flow/views: the GDS, the routed
 netlist, the abstract LEF, and at SS, TT and FF a Liberty timing view, the SPEF and a standalone SDC for
 each mode, whose port delays are plain numbers against the clocks. The abstract LEF and the Liberty views
-are also committed in views/, and sign-off checks that a rebuild equals them. `make eco-views` builds
-ECO 1 on the routed release 1.0 database and writes the same set into build/eco1/views (committed in
-views/eco1). `make signoff` builds both, runs the whole sign-off of release 1.0 and of ECO 1 side by side
-(`SIGNOFF_FLAGS=--record` renews runs/signoff.csv), and then the project's own checks on both layouts
-(`make checks`, `make eco-checks`); `make signoff-1.0` signs off release 1.0 alone. `make eco-units` runs the
-register test of release 1.1 at each of the bench's 63 clk_reg phases and three unit harnesses: the
-register counts past 2^32, a lane's sum past 2^33 and the dose update's busy term (runs/eco1.rst). `make sizing` counts cells and flops by unit, and `make throughput` counts where the
-workload's idle lane cycles go. The flow runs at six threads (`THREADS` in flow/config.mk), and its
-results repeat exactly at that count. build/ is the build folder; a developer may make it a link to a
-folder elsewhere.
+are also committed in views/, and sign-off checks that a rebuild equals them. `make signoff` builds them,
+runs the whole sign-off (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) and then the project's own
+checks (`make checks`). `make units` runs the register test at each of the bench's 63 clk_reg phases
+(`make phase-sweep`) and three unit harnesses: the register counts past 2^32 (`make counter-wrap`), a
+lane's sum past 2^33 (`make lane-sum`) and the dose update's busy term (`make dose-busy`).
+`make throughput-streams` runs the workload run on each steady stream of tests/cases/streams.txt and
+prints its figure, `make throughput` counts where one stream's idle lane cycles go (`THROUGHPUT_CASE`, the
+workload by default), and `make sizing` counts cells and flops by unit. The flow runs at six threads
+(`THREADS` in flow/config.mk), and its results repeat exactly at that count. build/ is the build folder; a
+developer may make it a link to a folder elsewhere.
 
 The project needs the machine's installed tools: the `signoff` command (the project's sign-off, which
 the project configures in signoff/ and does not change), the synthesis, layout, simulation and
 equivalence tools that tools/README.rst names with their versions and the step each one runs, OpenROAD
-for pictures, KLayout for the GDS, Verilator for the bench, and the ASAP7 kit under `$FLOW_HOME` and
-`$PDK_ROOT`. Python 3 with its standard library runs the model and the scripts.
+for pictures and the own timing checks, KLayout for the GDS, Verilator for the bench, and the ASAP7 kit
+under `$FLOW_HOME` and `$PDK_ROOT`. Python 3 with its standard library runs the model and the scripts.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module a file, package first |
-| tb/ | the self-checking testbench, the benches of the own checks, simulation models of the SRAMs |
+| tb/ | the self-checking testbench, the benches of the own checks and unit harnesses, simulation models of the SRAMs |
 | model/ | the reference model and the case generator |
 | tests/cases/ | generated cases (model/generate_cases.py) |
 | constraints/ | func.sdc and shift.sdc |
 | flow/ | layout stages (OpenROAD Tcl) and their Python helpers, flow/config.mk |
 | scripts/ | the project's own checks and helpers |
 | signoff/ | the sign-off configuration, the locked limits, the pending list |
-| views/ | the abstract LEF and the Liberty views, as `make views` writes them, and ECO 1's in views/eco1 |
-| eco/ | ECO 1's patches and its make include |
+| views/ | the abstract LEF and the Liberty views, as `make views` writes them (release 1.1's in views/eco1) |
+| eco/ | ECO 1's patches and its make include, which run at commit 05f3d18 |
 | tools/ | everything that names the installed tools |
 
 ## Status
 
 RTL freeze is declared (runs/rtl_freeze.rst) at commit 3be47cd, whose synthesis gave 111,056 logic
-cells and fixed the outline in flow/config.mk. Two RTL changes followed, each for a fault that a check
-found (design review C1 and C2), and the released RTL is that of commit d0c51bc. Release 1.0 adds to it
-the clock tree's macro buffers placed halfway to their clock pins (runs/clock_tree.rst), the hand-off
-views, and the project's check of the clock gating.
+cells and fixed the outline in flow/config.mk. Release 1.0's RTL is that of commit d0c51bc, release 1.1
+added ECO 1, and release 1.2's RTL is ECO 1's with the two mends of design review R1 and R2.
 
-Closed in release 1.0: timing at SS, TT and FF in both modes, routing, DRC, LVS, the drop, power,
-equivalence of every netlist with the RTL, gate-level simulation, crossings, clocks, constraints, the
-outline goal, the rebuilt views, and all eight of the project's own checks. Open, in signoff/pending,
-each with its figure:
+Closed in release 1.2: timing at SS, TT and FF in both modes, with shift mode now timed through the
+clock gates, routing, DRC, LVS, the drop, power, equivalence of every netlist with the RTL, gate-level
+simulation, crossings, clocks, constraints, the outline goal, the rebuilt views, and all ten of the
+project's own checks. Open, in signoff/pending, each with its figure:
 
-- the throughput goal, 1.0141 against 1.0. The workload's idle lane cycles come mostly from the chain of
-  updates of one stage, each of which reads the previous epoch's new dose, and three recorded attempts
-  reached 1.0120 at best (runs/throughput.rst, design review T1 to T3).
+- the throughput goal, 1.0903 against 1.0 on the workload, a raster written in order along x (x steps of 4
+  to 12 units, bands 256 units high), the worst of eight steady streams, which give 1.0038 to 1.0903;
+  dense shot groups, the workload of releases 1.0 and 1.1, give 1.0157. On the rasters the lanes wait for
+  a supply of grantable terms (terms still in the pair buffers, and last terms held for the rest of their
+  update), and on the groups for the chain of dependent updates. Three recorded attempts, made on the
+  groups, reached 1.0120 at best (runs/throughput.rst, design review T1 to T3). The set's worst is not a
+  bound: the figure of one kind of raster moves by a few percent with the seed.
 - the mutant bar over all modules, 25 of 30 against 26. All five survivors change only the root clock
   gate's enable, which the ports show only as power, and the command's proof did not decide any of them,
   so the row's reason starts with `tool:`. The project's own check of the interface specification's
   "Clock gating" section (`make check-clock-gating`) stands in, and catches four of the five on hand
   copies of the RTL (runs/mutants.rst).
 - the bench's own misses (rows bench_*): the lane sums above 2^33 that no chip run reaches (one lane
-  alone is driven past 2^33 by `make eco-lane-sum`), two mutant kills that rest on cycle timing, and the
-  two parts of the dose pipeline's busy term, which no chip run tells apart (`make eco-dose-busy` does on
-  the unit alone). The wrap of the register counts past 2^32, which no bench run reaches either, is tested
-  on the register file alone by `make eco-counter-wrap` (runs/eco1.rst).
-- for ECO 1, the same mutant and throughput rows under its own configuration's name. The sign-off command
-  takes one list of open items and stops when a second stands beside it, so these stand in signoff/pending
-  and not in a list of the bench's own.
+  alone is driven past 2^33 by `make lane-sum`), two mutant kills that rest on cycle timing, and the two
+  parts of the dose pipeline's busy term, which no chip run tells apart (`make dose-busy` does on the
+  unit alone). The wrap of the register counts past 2^32, which no bench run reaches either, is tested on
+  the register file alone by `make counter-wrap`.
+
+Known weaknesses: the register-port trials of the core_reset run are zero-delay runs at one clk_reg phase
+each, with no synchronizer taking its extra cycle, and a withdrawn write may or may not have taken effect,
+which the bench does not check; the power-up check starts from one chosen state and runs on the RTL only;
+ID's revision field is 1 in releases 1.1 and 1.2 alike, so software cannot tell them apart by ID.
 
 The project's own checks (scripts/checks.mk) measure what the sign-off command does not: the scan shift
-through every chain, a four-state reset simulation on the RTL and on the routed netlist, the root clock
-gate on the RTL, the SLVT share, utilization, clock skew and insertion delay by branch, and idle power
-against full load. `make checks` runs them on the routed block, and `make signoff` runs them after the
-sign-off command. On R13 all eight pass (runs/signoff_r13.rst), and on both layouts of the release run of
-1.1, R15 (runs/signoff_r15.rst). The earlier whole runs are recorded in runs/signoff_first.rst (R7) and
-runs/signoff_r9.rst to runs/signoff_r12.rst.
+through every chain, a four-state reset simulation on the RTL and on the routed netlist, the power-up
+from a closed root gate, the root clock gate on the RTL, the SLVT share, utilization, clock skew and
+insertion delay by branch, a rising clock at every register in both modes, and idle power against full
+load. `make checks` runs them on the routed block, and `make signoff` runs them after the sign-off
+command. In R17 all ten pass (runs/signoff_r17.rst). The earlier whole runs are recorded in runs/signoff_first.rst (R7), runs/signoff_r9.rst
+to runs/signoff_r13.rst, runs/signoff_r15.rst and runs/signoff_r16.rst.

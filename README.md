@@ -93,8 +93,8 @@ sign-off command's lock, design, bench, coverage and mutant checks, the phase sw
 (`make units`) and the power-up check, the flow through global placement and scan stitching with its
 constraint, placement and supply checks, the register clock check of both modes on that placed design,
 the equivalence check of its netlist against the RTL, the early sign-off on the placed design, and the
-floorplan and scan check. The independent steps run side by side with pinned thread counts (17 min 56 s on a
-clean clone of b4cffbb, beside a sign-off run, against an aim of 20 minutes). It prints one line a step and a closing
+floorplan and scan check. The independent steps run side by side with pinned thread counts (15 min 29 s on a
+clean clone of 84ccca5, against an aim of 20 minutes). It prints one line a step and a closing
 `N passed, N failed` line.
 
 `make views` builds the routed block and the hand-off set into build/flow/views: the GDS, the routed

@@ -411,8 +411,8 @@ engine is idle. The engine is idle when ``CTRL.stop`` has taken effect and every
 entered the two-word output buffer, so up to two words may still wait on ``shot_out`` while STATUS reads
 idle. A core reset clears CTRL, so the engine is then neither stopped nor idle. An access takes at most
 four ``clk_reg`` cycles from the rising edge of ``clk_reg`` that samples ``reg_req`` high to the first one
-that samples ``reg_ack`` high, and a kernel read that is served at most five. After power-up or a core
-reset the host:
+that samples ``reg_ack`` high, and a kernel read that is served at most five. The access that follows a
+withdrawn one can take up to two ``clk_reg`` cycles more. After power-up or a core reset the host:
 
 #. writes 0x2 to CTRL (stop), which stops the engine at once when no stripe is open,
 #. reads STATUS until bit 0 (idle) is 1,

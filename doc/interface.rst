@@ -71,8 +71,9 @@ At the specified clocks an access takes at most four ``clk_reg`` cycles, counted
 ``clk_reg`` that samples ``reg_req`` high to the first rising edge that samples ``reg_ack`` high. The bound
 holds whether or not the clock gate must open first. A kernel read that is served waits three more ``clk``
 cycles for lane 0's table and takes at most five. No other access waits on the engine, so a refused table
-access also takes at most four. An access that waits for a reset is bounded under "Resets". ``clk_reg`` may
-stop between accesses, while ``reg_req`` and ``reg_ack`` are low.
+access also takes at most four. The access that follows a withdrawn one can take up to two ``clk_reg``
+cycles more. An access that waits for a reset is bounded under "Resets". ``clk_reg`` may stop between
+accesses, while ``reg_req`` and ``reg_ack`` are low.
 
 Addresses are word addresses. An address that is not in the map reads zero, and a write to it is
 acknowledged and ignored.
@@ -178,9 +179,10 @@ nor on an unknown one at power-up. A request that is outstanding while the core 
 
 An access that waits for a reset is counted from the end of that reset. After the 64-cycle hold-off that
 follows a core reset, the first rising edge of ``clk_reg`` that samples ``reg_ack`` high comes at most five
-``clk_reg`` cycles later. After a register-port reset alone it comes at most five ``clk_reg`` cycles after
-the reset ends, or six for a kernel read that is served. A table access that waits for a core reset is
-refused, because the reset clears CTRL and the engine is not idle again until ``CTRL.stop`` is set.
+``clk_reg`` cycles later. After a register-port reset alone it comes at most seven ``clk_reg`` cycles after
+``rst_reg_n`` rises, or eight for a kernel read that is served. The access that follows a withdrawn one can
+take up to two ``clk_reg`` cycles more. A table access that waits for a core reset is refused, because the
+reset clears CTRL and the engine is not idle again until ``CTRL.stop`` is set.
 
 An access whose ``reg_ack`` rose before a core reset sees ``reg_ack`` fall with the reset, and then ends in
 one of two ways:

@@ -110,8 +110,8 @@ def cluster_shots(rng, center_x, center_y, count, time, base=(1900, 3000), size=
     return shots, time
 
 
-def grouped(total):
-    rng = random.Random(1)
+def grouped(total, seed=1):
+    rng = random.Random(seed)
     kernel = decay_kernel(60000, 12000, 40)
     curve = falling_curve(4096)
     config = config_words(kernel, curve, 3)
@@ -139,27 +139,27 @@ def grouped(total):
     return config, shots
 
 
-def raster(seed, steps, band, origin_y, count):
-    # lines of RASTER_LINE units along x, each one band above the last, written in order
+def raster(seed, steps, band, origin_y, count, origin_x=RASTER_ORIGIN_X):
+    # lines of RASTER_LINE units along x from origin_x, each one band above the last, written in order
     rng = random.Random(seed)
     shots = []
     time = 0x0001_0000
-    x = RASTER_ORIGIN_X
+    x = origin_x
     line_y = origin_y
     while len(shots) < count:
         time += integer(rng, 0, 1)
         y = line_y + integer(rng, 0, band - 1)
         shots.append(encode_shot(x, y, integer(rng, 0, 255), integer(rng, 0, 255), time, integer(rng, 0, 4095)))
         x += integer(rng, *steps)
-        if x >= RASTER_ORIGIN_X + RASTER_LINE:
-            x = RASTER_ORIGIN_X
+        if x >= origin_x + RASTER_LINE:
+            x = origin_x
             line_y += band
     shots[-1] = with_eos(shots[-1])
     return plain_config(3), shots
 
 
 # Rasters by step range, band height and the first band's offset above a bin edge (bins are 256 units).
-# The workload case is the stream with the worst figure in make throughput-streams.
+# The workload case is the stream whose figure sign-off reads.
 RASTERS = [
     ("workload", 6, (4, 12), 256, 64),
     ("raster_4_12_192", 31, (4, 12), 192, 0),
@@ -170,6 +170,48 @@ RASTERS = [
     ("raster_4_12_512_at16", 36, (4, 12), 512, 16),
 ]
 RASTER_ORIGIN_Y = 0x0400
+
+# drawn streams kept as cases: name, kind and draw number (draw_stream)
+DRAWN_STREAMS = [
+]
+
+# rasters placed anywhere: name, seed, x steps, band, origin x and origin y. bypass_room stalls the bypass
+# table's write-backs near its end until the table and the tags are all but full, so that a new dose reaches
+# the table while it has no free entry unless the dose update's own updates are counted as holding one.
+PLACED_RASTERS = [
+    ("bypass_room", 322442239, (4, 8), 192, 2336, 52787),
+]
+
+
+# A drawn stream, as scripts/throughput_spread.py measures them: a kind (raster:LOW-HIGH:BAND, the x steps and the
+# band height, or grouped) and a draw number, from which alone come the seed and, for a raster, the first band's
+# origin anywhere in x and y.
+def parse_kind(kind):
+    parts = kind.split(":")
+    if parts == ["grouped"]:
+        return None
+    if len(parts) != 3 or parts[0] != "raster":
+        raise ValueError(f"cannot read kind {kind!r}: give raster:LOW-HIGH:BAND or grouped")
+    low, high = (int(value) for value in parts[1].split("-"))
+    band = int(parts[2])
+    if not (1 <= low <= high and 1 <= band <= 4096):
+        raise ValueError(f"kind {kind!r} is out of range")
+    return (low, high), band
+
+
+def draw_stream(kind, draw):
+    geometry = parse_kind(kind)
+    rng = random.Random(f"{kind}/{draw}")
+    seed = integer(rng, 1, (1 << 30) - 1)
+    if geometry is None:
+        config, shots = grouped(STREAM_SHOTS, seed)
+        return seed, None, None, config, shots
+    steps, band = geometry
+    lines = math.ceil(STREAM_SHOTS * steps[1] / RASTER_LINE) + 1
+    origin_x = integer(rng, 0, 0xFFFF - RASTER_LINE - steps[1])
+    origin_y = integer(rng, 0, 0xFFFF - lines * band)
+    config, shots = raster(seed, steps, band, origin_y, STREAM_SHOTS, origin_x)
+    return seed, origin_x, origin_y, config, shots
 
 
 def raster_summary(steps, band, offset):
@@ -662,6 +704,27 @@ workload case was its first 4,000 shots, measured over outputs 1,000 to 3,500.
                 f"shot, sizes are 0 to 255 and base doses 0 to 4095, and only the last shot ends the stripe.")
         cases[name] = [("", Phase(Engine(), config, shots, STREAM_WINDOW), "\n" + textwrap.fill(text, 104) + "\n")]
 
+    for name, seed, steps, band, origin_x, origin_y in PLACED_RASTERS:
+        config, shots = raster(seed, steps, band, origin_y, STREAM_SHOTS, origin_x)
+        text = (f"One stripe written as a raster along x, in lines of {RASTER_LINE:,} units from x {origin_x:#06x}. "
+                f"Each shot's x is {steps[0]} to {steps[1]} units past the last, and its y lies anywhere in the "
+                f"line's band, {band} units high. Each line starts one band above the last, from a first band at y "
+                f"{origin_y:#06x}. The raster's seed is {seed}. The write time advances by 0 or 1 a shot, sizes are 0 "
+                f"to 255 and base doses 0 to 4095, and only the last shot ends the stripe. Near the end of the "
+                f"stripe the write-backs stall until the bypass table and the tags are all but full.")
+        cases[name] = [("", Phase(Engine(), config, shots, STREAM_WINDOW), "\n" + textwrap.fill(text, 104) + "\n")]
+
+    for name, kind, draw in DRAWN_STREAMS:
+        seed, origin_x, origin_y, config, shots = draw_stream(kind, draw)
+        steps, band = parse_kind(kind)
+        text = (f"Draw {draw} of the kind {kind} of scripts/throughput_spread.py, the draw with the highest figure "
+                f"of its recorded set. One stripe written as a raster along x, in lines of {RASTER_LINE:,} units "
+                f"from x {origin_x:#06x}. Each shot's x is {steps[0]} to {steps[1]} units past the last, and its y "
+                f"lies anywhere in the line's band, {band} units high. Each line starts one band above the last, "
+                f"from a first band at y {origin_y:#06x}. The raster's seed is {seed}. The write time advances by 0 "
+                f"or 1 a shot, sizes are 0 to 255 and base doses 0 to 4095, and only the last shot ends the stripe.")
+        cases[name] = [("", Phase(Engine(), config, shots, STREAM_WINDOW), "\n" + textwrap.fill(text, 104) + "\n")]
+
     config, shots = mixed()
     cases["mixed"] = [("", Phase(Engine(), config, shots), """
 One stripe of groups of every size, area and base dose, with tables that drive K, S, Tq and the new
@@ -741,9 +804,22 @@ Tables only, no shots.
     return cases
 
 
+def placed_summary(steps, band):
+    return (f"raster in write order, x steps {steps[0]} to {steps[1]}, bands {band} high, whose write-backs stall "
+            f"until the bypass table is all but full")
+
+
+def drawn_summary(kind, draw):
+    steps, band = parse_kind(kind)
+    return (f"raster in write order, x steps {steps[0]} to {steps[1]}, bands {band} high, draw {draw} of its kind, "
+            f"the highest figure of the recorded spread")
+
+
 def streams():
     listed = [(name, raster_summary(steps, band, offset)) for name, seed, steps, band, offset in RASTERS]
-    return listed + [("grouped", grouped_summary())]
+    placed = [(name, placed_summary(steps, band)) for name, seed, steps, band, origin_x, origin_y in PLACED_RASTERS]
+    drawn = [(name, drawn_summary(kind, draw)) for name, kind, draw in DRAWN_STREAMS]
+    return listed + placed + drawn + [("grouped", grouped_summary())]
 
 
 def check(cases):

@@ -138,6 +138,15 @@ module dose_bypass
 
   assign count = BYPASS_COUNT_BITS'($countones(valid));
 
+  // simulation only: the search reserves an entry for every update from its allocation to its write-back, so an
+  // insert always finds a free entry; the check waits for the first synchronized reset
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+  always @(posedge gclk) if (!rst_n) reset_seen <= 1'b1;
+
+  insert_finds_room: assert property (@(posedge gclk) disable iff (!rst_n || !reset_seen) insert |-> !(&valid));
+`endif
+
   assign busy = |valid;
 
 endmodule

@@ -83,10 +83,22 @@ module update_tracker
     end
   end
 
-  // a new update reserves a bypass entry and, at the third update, an output slot
+  // a new update reserves a bypass entry and, at the third update, an output slot; the entry stays reserved
+  // from the allocation, through the tag and then the dose update, which frees the tag at the sum read and
+  // inserts the new dose UPDATE_LATENCY cycles later, to the write-back
   logic [BYPASS_COUNT_BITS:0] used_count;
+  logic [UPDATE_LATENCY-1:0] result_pending;
 
-  assign used_count = (BYPASS_COUNT_BITS + 1)'(bypass_count) + (BYPASS_COUNT_BITS + 1)'($countones(in_use));
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      result_pending <= '0;
+    end else begin
+      result_pending <= {result_pending[UPDATE_LATENCY-2:0], sum_valid};
+    end
+  end
+
+  assign used_count = (BYPASS_COUNT_BITS + 1)'(bypass_count) + (BYPASS_COUNT_BITS + 1)'($countones(in_use))
+                      + (BYPASS_COUNT_BITS + 1)'($countones(result_pending));
 
   assign allocate_room = (used_count < (BYPASS_COUNT_BITS + 1)'(BYPASS_ENTRIES)) && ((emit_next - emit_head) < 4'(EMIT_ENTRIES));
 

@@ -119,6 +119,16 @@ $(UNIT_DIR)/phase_sweep/obj/bench: $(BENCH_MODELS) design.json $(wildcard rtl/*.
 phase-sweep: $(UNIT_DIR)/phase_sweep/obj/bench $(BENCH_DATA)
 	python3 scripts/phase_sweep.py --bench $< --cases tests/cases --out $(UNIT_DIR)/phase_sweep/runs --jobs $(UNIT_THREADS)
 
+# the workload run on case bypass_room, whose write-backs stall until the bypass table is all but full; it passes
+# only with BENCH PASS, every word equal to the model's and no failed assertion (the table's insert_finds_room)
+.PHONY: bypass-room
+
+bypass-room: $(UNIT_DIR)/phase_sweep/obj/bench $(BENCH_DATA)
+	@log=$(UNIT_DIR)/bypass_room.log; \
+	$< +test=workload +case=bypass_room +cases=tests/cases +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 < /dev/null; \
+	grep -E '^(ERROR|BENCH)|%Error|Assertion failed' $$log | head -5; \
+	[ "$$(grep '^BENCH ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q -E '^ERROR|BENCH FAIL|%Error|Assertion failed' $$log
+
 # unit harnesses, each passing only on its closing line with no error before it
 # test, its top module, its sources
 define unit_harness
@@ -142,4 +152,4 @@ $(eval $(call unit_harness,lane_sum,kernel_lane,rtl/cliffside_pkg.sv rtl/kernel_
 # the dose update's busy term against the updates inside the unit, which in the chip the root gate's hold hides
 $(eval $(call unit_harness,dose_busy,dose_update,rtl/cliffside_pkg.sv rtl/dose_update.sv,DOSE BUSY))
 
-units: phase-sweep counter-wrap lane-sum dose-busy
+units: phase-sweep bypass-room counter-wrap lane-sum dose-busy

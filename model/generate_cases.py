@@ -173,6 +173,8 @@ RASTER_ORIGIN_Y = 0x0400
 
 # drawn streams kept as cases: name, kind and draw number (draw_stream)
 DRAWN_STREAMS = [
+    ("drawn_5_15_128", "raster:5-15:128", 465),
+    ("drawn_3_9_256", "raster:3-9:256", 110),
 ]
 
 # rasters placed anywhere: name, seed, x steps, band, origin x and origin y. bypass_room stalls the bypass
@@ -717,8 +719,8 @@ workload case was its first 4,000 shots, measured over outputs 1,000 to 3,500.
     for name, kind, draw in DRAWN_STREAMS:
         seed, origin_x, origin_y, config, shots = draw_stream(kind, draw)
         steps, band = parse_kind(kind)
-        text = (f"Draw {draw} of the kind {kind} of scripts/throughput_spread.py, the draw with the highest figure "
-                f"of its recorded set. One stripe written as a raster along x, in lines of {RASTER_LINE:,} units "
+        text = (f"Draw {draw} of the kind {kind} of scripts/throughput_spread.py, the draw of that kind with the "
+                f"highest figure in the recorded set. One stripe written as a raster along x, in lines of {RASTER_LINE:,} units "
                 f"from x {origin_x:#06x}. Each shot's x is {steps[0]} to {steps[1]} units past the last, and its y "
                 f"lies anywhere in the line's band, {band} units high. Each line starts one band above the last, "
                 f"from a first band at y {origin_y:#06x}. The raster's seed is {seed}. The write time advances by 0 "
@@ -812,7 +814,7 @@ def placed_summary(steps, band):
 def drawn_summary(kind, draw):
     steps, band = parse_kind(kind)
     return (f"raster in write order, x steps {steps[0]} to {steps[1]}, bands {band} high, draw {draw} of its kind, "
-            f"the highest figure of the recorded spread")
+            f"the highest figure of its kind in the recorded spread")
 
 
 def streams():

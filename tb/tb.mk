@@ -105,6 +105,18 @@ throughput-streams: $(BENCH_DIR)/verilator/obj/bench $(BENCH_DATA) $(STREAMS_LIS
 	echo "worst figure $$worst, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# the throughput figure over the recorded set of drawn steady streams (scripts/throughput_spread.py: 15,700
+# draws, 52 minutes at eight jobs); fails on any draw that does not pass and on any figure above
+# THROUGHPUT_LISTED, the miss that the documents list, at 24 or more kernel terms an update
+SPREAD_DIR := build/spread
+SPREAD_JOBS ?= 8
+THROUGHPUT_LISTED ?= 1.1273
+
+.PHONY: throughput-spread
+
+throughput-spread: $(BENCH_DIR)/verilator/obj/bench
+	python3 scripts/throughput_spread.py --bench $< --out $(SPREAD_DIR) --jobs $(SPREAD_JOBS) --limit $(THROUGHPUT_LISTED)
+
 # the register test's exact-edge trials at each of the 63 clk_reg phases that the bench's seeds give; the
 # sign-off bench runs it at one phase (seed 9), since its runs are limited to twelve
 UNIT_DIR := build/units

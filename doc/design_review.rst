@@ -5,7 +5,7 @@ The plan was reviewed before design work with only the requirements and the plan
 second time by reading the plan against the requirements; a later table holds a fault of the plan that
 the first whole sign-off run found, and the last one the faults that the project's own checks and bench
 found in the RTL. Three last tables hold the review of three changes proposed for throughput, the review of
-ECO 1 (release 1.1) and the faults mended in release 1.2. Each row of the others gives the failing case, its severity,
+ECO 1 (release 1.1) and the faults mended in releases 1.2 and 1.3. Each row of the others gives the failing case, its severity,
 the fix now in the specification, and the test or run that covers it. Results of those tests are in the
 README and under runs/.
 
@@ -258,4 +258,28 @@ RTL of release 1.1.
    R5    the throughput figure came from one shot    moderate  the case generator writes eight steady      make throughput-streams
          pattern, and a raster written in order                streams, and the workload is the worst of
          runs slower                                           them (runs/throughput.rst)
+   ====  ==========================================  ========  ==========================================  ==============================
+
+Release 1.3
+-----------
+
+Release 1.3 is a new layout of release 1.2's RTL with the mend below, which a drawn raster of the
+throughput measurement found (runs/throughput.rst). Its test was seen to fail on the RTL of release 1.2.
+
+.. table::
+
+   ====  ==========================================  ========  ==========================================  ==============================
+   id    failing case                                severity  fix                                         covered by
+   ====  ==========================================  ========  ==========================================  ==============================
+   N1    a raster whose write-backs stall until the  serious   the search's room check also counts the     make bypass-room (in make
+         bypass table and the tags are all but                 updates between their sum read and their    units and CI): case
+         full: the tracker frees a tag at the sum              insert into the table, so that each update  bypass_room, whose word 6,511
+         read and the dose update inserts the new              holds an entry from its allocation to its   failed; the assertion
+         dose six cycles later, so the room check              write-back                                  insert_finds_room in every
+         missed up to six updates; an insert met a                                                         bench run
+         full table and overwrote an entry that
+         still waited for its write-back, which
+         then went to the old entry's bank with the
+         new word (a wrong dose and base on one
+         output word)
    ====  ==========================================  ========  ==========================================  ==============================

@@ -339,7 +339,11 @@ Write-back
 
 New doses stay in the bypass table until every term of their own and earlier epochs has read its dose.
 They are then written back to the 32-bit memories in free bank slots. The table is sized for the epochs
-that can be in flight, and the search stalls when it is full.
+that can be in flight. Each update holds an entry from its allocation to its write-back: the search
+allocates an update only while the entries in use, the tags in use and the updates between their sum read
+and their insert into the table (``UPDATE_LATENCY``, six cycles, in which an update holds no tag) together
+leave an entry free, and otherwise stalls. An insert therefore always finds a free entry, which a
+simulation assertion in ``dose_bypass`` checks at every insert.
 
 Output order
 ^^^^^^^^^^^^

@@ -263,8 +263,9 @@ RTL of release 1.1.
 Release 1.3
 -----------
 
-Release 1.3 is a new layout of release 1.2's RTL with the mend below, which a drawn raster of the
-throughput measurement found (runs/throughput.rst). Its test was seen to fail on the RTL of release 1.2.
+Release 1.3 is a new layout of release 1.2's RTL with the mend of N1, which a drawn raster of the
+throughput measurement found (runs/throughput.rst), and a new listing of the throughput miss (N2). The
+test of N1 was seen to fail on the RTL of release 1.2, and that of N2 fails at a limit of 1.12.
 
 .. table::
 
@@ -282,4 +283,9 @@ throughput measurement found (runs/throughput.rst). Its test was seen to fail on
          then went to the old entry's bank with the
          new word (a wrong dose and base on one
          output word)
+   N2    the listed throughput miss, 1.0903, was     moderate  the miss is listed as the worst figure      make throughput-spread, which
+         the worst of eight streams, and rasters of            over 15,700 drawn steady streams of 67      fails on a figure above the
+         other draws and origins ran slower (up to             kinds, 1.1273, with the streams and draws   listed miss
+         1.108), so a channel's rate could not be              it was taken over and the rate it means
+         planned from it                                       (runs/throughput.rst)
    ====  ==========================================  ========  ==========================================  ==============================

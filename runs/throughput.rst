@@ -7,6 +7,7 @@ of a stripe fall in the bins, so the case generator writes a set of steady strea
 measures any of them with ``+case=NAME`` (the workload case by default). ``make throughput-streams``
 builds the bench once and runs every stream listed in ``tests/cases/streams.txt``. A stream fails on any
 output word that differs from the model, on any other bench error and on a missing ``FIGURE`` line.
+``make throughput-spread`` measures the figure over many drawn streams of each kind (below).
 
 Every stream is one stripe of 7,000 shots with the workload's tables, offered in every cycle with the
 output always ready. It is measured from the transfer of output 2,000 to that of output 6,399, the same
@@ -15,39 +16,142 @@ output 6,399 leaves 85 entries before the last shot enters, so the window holds 
 the drain. A raster runs along x in lines of 8,192 units, each line one band above the last. Each shot's
 x step is drawn uniformly from the given range and its y uniformly within the band. The write time
 advances by 0 or 1 a shot, sizes are 0 to 255 and base doses 0 to 4,095. The first band starts on a bin
-edge or at the given offset above one (bins are 256 units).
+edge or at the given offset above one (bins are 256 units), or, for a drawn stream, anywhere in x and y.
 
-.. table:: Steady streams (make throughput-streams on the RTL of release 1.2), worst first
+.. table:: Steady streams (make throughput-streams on the RTL of release 1.3), worst first
 
    =====================  ==================================================  ======  =====  ======  =========
    stream                 shots                                               cycles  terms  figure  M shots/s
    =====================  ==================================================  ======  =====  ======  =========
+   drawn_5_15_128         raster, x steps 5 to 15, bands 128, drawn           13.584  24.10  1.1273  73.6
+   drawn_3_9_256          raster, x steps 3 to 9, bands 256, drawn            15.848  28.51  1.1116  63.1
    workload               raster, x steps 4 to 12, bands 256, 64 above edge   14.826  27.20  1.0903  67.4
-   raster_4_12_192        raster, x steps 4 to 12, bands 192, on a bin edge   14.170  26.43  1.0723  70.6
+   raster_4_12_192        raster, x steps 4 to 12, bands 192, on a bin edge   14.174  26.43  1.0726  70.6
    raster_4_12_256_at64   raster, x steps 4 to 12, bands 256, 64 above edge   14.578  27.30  1.0682  68.6
    raster_4_15_192        raster, x steps 4 to 15, bands 192, on a bin edge   14.246  27.44  1.0382  70.2
+   bypass_room            raster, x steps 4 to 8, bands 192, placed anywhere  15.342  29.82  1.0291  65.2
    raster_4_12_256_at192  raster, x steps 4 to 12, bands 256, 192 above edge  15.365  30.18  1.0183  65.1
    grouped                dense groups of 52 to 64 shots on every other bin   13.318  26.22  1.0157  75.1
                           corner, each written from its middle outward
-   raster_4_12_512_at16   raster, x steps 4 to 12, bands 512, 16 above edge   12.359  24.37  1.0142  80.9
+   raster_4_12_512_at16   raster, x steps 4 to 12, bands 512, 16 above edge   12.358  24.37  1.0141  80.9
    raster_4_15_256        raster, x steps 4 to 15, bands 256, on a bin edge   12.596  25.10  1.0038  79.4
    =====================  ==================================================  ======  =====  ======  =========
 
-Every output word of every stream matched the model. Each run took 1.8 to 2.5 s, and the target 12 s with
-the bench built. The workload case is the stream with the worst figure, a raster in write order with x
-steps of 4 to 12 units in bands 256 units high, the first band 64 units above a bin edge (seed 6). Its
-figure is the one that sign-off reads, and its steady-state window gives the power window
-(``window_start_ns`` 51,953.6 and ``window_end_ns`` 117,172.6). Until release 1.1 the workload was the
-first 4,000 shots of the grouped stream, measured over outputs 1,000 to 3,500, which gave 13.197 cycles a
-shot at 26.03 terms an update, a figure of 1.0141. A raster with x steps of 4 to 15 units in bands 512
-high lists fewer than 24 terms an update at every offset of its first band that was tried (22.4 to 23.9),
-so it stands outside the goal and the set.
+Every output word of every stream matched the model. Each run took under 1.2 s with the bench built. The
+workload case, whose figure sign-off reads and whose steady-state window gives the power window
+(``window_start_ns`` 51,953.6 and ``window_end_ns`` 117,172.6), is a raster in write order with x steps of
+4 to 12 units in bands 256 units high, the first band 64 units above a bin edge (seed 6). The two drawn
+streams are the draws with the highest figure of the whole spread and of the rasters with x steps of 3 to
+9 units in bands 256 high. Case bypass_room stalls the bypass table's write-backs near its end (design
+review N1). Until release 1.1 the workload was the first 4,000 shots of the grouped stream, measured over
+outputs 1,000 to 3,500, which gave 13.197 cycles a shot at 26.03 terms an update, a figure of 1.0141.
 
-The figure of one kind of raster moves with the seed and with where the first band starts in the bin, so
-the worst figure of the set is not a bound for rasters written in order. Streams of the three worst
-geometries drawn with seeds 1 to 8 by the committed generator gave 1.060 to 1.090, and the worst of them
-became the workload. Trial rasters made before, with a generator of their own outside the repository, gave
-1.002 to 1.094 over 111 streams with 24 or more terms an update.
+Spread over drawn streams
+-------------------------
+
+``make throughput-spread`` runs ``scripts/throughput_spread.py`` on the bench of ``make bench-verilator``.
+A kind is a raster in write order, given by its range of x steps and its band height, or the grouped
+stream. Each draw of a raster takes its own seed and puts the first band's origin anywhere in x and y
+(uniformly over the 16-bit coordinates that the raster fits in), so that the bands fall anywhere in the bins
+and in the bin index's rows; each draw of the grouped stream takes its own seed. The seed and the origin
+come from the kind's name and the draw's number alone, so a run repeats exactly. A draw passes only with
+the bench's verdict, every output word equal to the model's and the bench's terms an update equal to the
+model's. The run fails on any draw that does not pass and on any figure above ``THROUGHPUT_LISTED``
+(1.1273) at 24 or more terms an update; a limit of 1.12 fails on the worst draw, and a bench that exits 1
+fails every draw.
+
+The recorded set holds the 66 rasters of x steps 1 to 5, 2 to 6, 2 to 8, 3 to 6, 3 to 9, 3 to 12, 4 to 8,
+4 to 12, 4 to 15, 5 to 15 and 6 to 12 units in bands 128, 192, 256, 320, 384 and 512 units high, and the
+grouped stream, with 100 draws each, and draws 101 to 1,100 of the nine rasters whose first 100 draws gave
+the highest figures in a first pass on release 1.2's RTL: 15,700 draws. On the RTL of release 1.3 (commit
+cd4d405; the script on the recorded set as ``make throughput-spread`` runs it but without the limit, 52
+minutes at eight jobs) every draw passed, and 10,850 have 24 or more terms an update.
+
+.. table:: Spread by kind on the RTL of release 1.3 (figures of the draws at 24 or more terms an update), worst first
+
+   =================  =====  =======  ==============  ======  ======  ==================================
+   x steps, band      draws  in goal  terms           median   worst  worst draw
+   =================  =====  =======  ==============  ======  ======  ==================================
+   5 to 15, 128       1,100      202  21.95 to 25.14  1.0337  1.1273  465: 13.584 cycles, 24.10 terms
+   4 to 12, 128       1,100      400  17.88 to 29.51  1.0463  1.1226  45: 13.560 cycles, 24.16 terms
+   2 to 8, 256          100       20  19.16 to 25.37  1.0864  1.1224  72: 13.618 cycles, 24.27 terms
+   4 to 8, 192        1,100    1,083  23.50 to 30.48  1.0533  1.1203  418: 13.711 cycles, 24.48 terms
+   3 to 9, 192        1,100    1,084  23.44 to 30.71  1.0539  1.1170  17: 13.476 cycles, 24.13 terms
+   4 to 12, 256       1,100    1,100  24.60 to 34.26  1.0351  1.1155  1003: 15.088 cycles, 27.05 terms
+   3 to 9, 256        1,100    1,100  24.45 to 34.79  1.0347  1.1116  110: 15.848 cycles, 28.51 terms
+   4 to 8, 128        1,100      771  17.47 to 30.65  1.0130  1.1086  127: 13.394 cycles, 24.16 terms
+   4 to 8, 256          100      100  24.89 to 34.30  1.0355  1.1033  100: 14.815 cycles, 26.86 terms
+   3 to 9, 128          100       72  17.62 to 30.02  1.0168  1.1024  7: 14.342 cycles, 26.02 terms
+   4 to 12, 192       1,100    1,100  25.06 to 27.13  1.0643  1.1000  144: 14.496 cycles, 26.36 terms
+   3 to 12, 256         100      100  24.93 to 34.53  1.0266  1.0959  84: 15.615 cycles, 28.50 terms
+   2 to 8, 320        1,100      340  21.76 to 25.77  1.0656  1.0925  246: 13.314 cycles, 24.37 terms
+   4 to 15, 256         100      100  24.61 to 33.26  1.0322  1.0919  42: 15.590 cycles, 28.55 terms
+   1 to 5, 192          100       59  18.13 to 28.26  1.0353  1.0903  60: 13.096 cycles, 24.02 terms
+   4 to 15, 192         100      100  25.94 to 28.63  1.0485  1.0847  57: 14.996 cycles, 27.65 terms
+   3 to 12, 192         100      100  26.12 to 27.47  1.0565  1.0820  54: 14.327 cycles, 26.48 terms
+   2 to 6, 256          100       36  15.40 to 27.89  1.0310  1.0808  61: 13.610 cycles, 25.19 terms
+   6 to 12, 192         100      100  25.86 to 28.66  1.0471  1.0802  16: 14.140 cycles, 26.18 terms
+   5 to 15, 256         100      100  24.83 to 33.01  1.0246  1.0771  79: 16.162 cycles, 30.01 terms
+   3 to 12, 128         100       55  18.45 to 29.96  1.0210  1.0757  80: 13.960 cycles, 25.96 terms
+   1 to 5, 128          100       24  16.16 to 24.84  1.0615  1.0743  72: 12.999 cycles, 24.20 terms
+   6 to 12, 256         100      100  24.95 to 33.71  1.0341  1.0740  4: 15.862 cycles, 29.54 terms
+   5 to 15, 192         100      100  26.76 to 29.46  1.0432  1.0739  80: 15.472 cycles, 28.82 terms
+   2 to 6, 192          100       33  13.34 to 27.12  1.0281  1.0697  41: 13.543 cycles, 25.32 terms
+   2 to 8, 384          100       63  23.04 to 25.34  1.0474  1.0686  67: 13.110 cycles, 24.54 terms
+   2 to 8, 512          100       78  23.33 to 25.86  1.0374  1.0618  25: 12.899 cycles, 24.30 terms
+   4 to 8, 320          100      100  28.85 to 30.82  1.0341  1.0608  2: 16.345 cycles, 30.82 terms
+   4 to 8, 384          100      100  28.29 to 29.59  1.0290  1.0549  67: 15.516 cycles, 29.42 terms
+   3 to 9, 320          100      100  28.69 to 30.77  1.0338  1.0546  14: 15.606 cycles, 29.60 terms
+   4 to 8, 512          100      100  25.30 to 28.67  1.0233  1.0529  53: 14.903 cycles, 28.31 terms
+   6 to 12, 512         100       63  23.25 to 24.71  1.0278  1.0494  38: 12.737 cycles, 24.27 terms
+   2 to 6, 512          100       25  20.53 to 25.95  1.0339  1.0490  3: 12.613 cycles, 24.05 terms
+   2 to 8, 192          100        2  15.80 to 24.80  1.0443  1.0487  71: 13.004 cycles, 24.80 terms
+   3 to 12, 320         100      100  29.07 to 29.81  1.0285  1.0484  13: 15.327 cycles, 29.24 terms
+   4 to 12, 320         100      100  28.36 to 29.55  1.0297  1.0479  62: 15.234 cycles, 29.08 terms
+   5 to 15, 320         100      100  26.85 to 28.47  1.0262  1.0460  89: 14.451 cycles, 27.63 terms
+   4 to 12, 512         100       98  23.82 to 26.14  1.0250  1.0446  82: 13.308 cycles, 25.48 terms
+   1 to 5, 256          100       77  16.07 to 29.86  1.0137  1.0430  58: 12.722 cycles, 24.40 terms
+   3 to 12, 512         100      100  24.31 to 26.78  1.0229  1.0429  52: 13.697 cycles, 26.27 terms
+   3 to 9, 384          100      100  28.01 to 29.67  1.0282  1.0427  39: 15.470 cycles, 29.67 terms
+   4 to 15, 320         100      100  27.26 to 28.81  1.0276  1.0426  46: 14.694 cycles, 28.19 terms
+   3 to 9, 512          100      100  25.24 to 28.67  1.0239  1.0421  28: 14.316 cycles, 27.48 terms
+   3 to 12, 384         100      100  27.68 to 28.87  1.0262  1.0421  38: 14.839 cycles, 28.48 terms
+   4 to 12, 384         100      100  27.31 to 28.25  1.0282  1.0418  25: 14.485 cycles, 27.81 terms
+   6 to 12, 320         100      100  27.59 to 28.92  1.0270  1.0416  45: 14.466 cycles, 27.78 terms
+   1 to 5, 320          100       85  23.54 to 26.45  1.0201  1.0407  37: 12.492 cycles, 24.01 terms
+   6 to 12, 384         100      100  26.34 to 27.38  1.0242  1.0387  38: 13.782 cycles, 26.54 terms
+   2 to 6, 320          100        7  19.90 to 24.86  1.0253  1.0384  11: 12.604 cycles, 24.27 terms
+   4 to 15, 384         100      100  25.91 to 26.88  1.0246  1.0380  37: 13.606 cycles, 26.22 terms
+   5 to 15, 384         100      100  25.40 to 26.46  1.0257  1.0365  6: 13.489 cycles, 26.03 terms
+   1 to 5, 384          100      100  24.54 to 26.40  1.0169  1.0316  1: 13.098 cycles, 25.39 terms
+   1 to 5, 512          100       72  22.10 to 28.35  1.0170  1.0249  77: 13.750 cycles, 26.83 terms
+   2 to 6, 384          100        1  19.85 to 24.21  1.0219  1.0219  43: 12.371 cycles, 24.21 terms
+   grouped              100      100  25.92 to 26.48  1.0086  1.0165  35: 13.176 cycles, 25.92 terms
+   =================  =====  =======  ==============  ======  ======  ==================================
+
+The rasters of x steps and bands 2 to 6, 128 (14.07 to 22.04), 2 to 8, 128 (12.07 to 22.66), 3 to 6, 128
+(10.96 to 18.68), 3 to 6, 192 (13.83 to 20.97), 3 to 6, 256 (15.94 to 21.48), 3 to 6, 320 (19.92 to 21.68),
+3 to 6, 384 (21.04 to 23.21), 3 to 6, 512 (21.87 to 23.82), 4 to 15, 128 (20.05 to 21.68), 4 to 15, 512
+(22.48 to 23.96), 5 to 15, 512 (21.85 to 23.27), 6 to 12, 128 (20.02 to 21.86) gave fewer than 24 terms an
+update in every draw (range in brackets), so they lie outside the goal.
+
+The listed miss is the worst figure at 24 or more terms an update, 1.1273: draw 465 of the rasters with x
+steps of 5 to 15 units in bands 128 units high, in which a shot leaves every 13.584 cycles at 24.10 terms
+an update, 73.6 M shots/s at 1.0 GHz. Since the figure is ``cycles_per_shot x 6 / (3 x terms)``, a shot
+then leaves within ``1.1273 x terms / 2`` cycles on every stream of the set: 13.5 cycles at 24 terms
+(73.9 M shots/s), 15.2 at 27 (65.7 M shots/s), 16.9 at 30 (59.1 M shots/s) and 19.2 at 34 (52.2 M
+shots/s). The lowest rate of any draw was 54.3 M shots/s, at 34.26 terms and a figure of 1.0793. The worst
+figures lie just above 24 terms, where each epoch's floor of about 10 cycles (the specification's
+"Throughput") weighs most: of the draws with 24 to 25 terms 1% lie above 1.1108, against 1.0906 at 29 to
+30 terms. Below 24 terms the highest figures rise quickly, to 1.19 at 20 terms and 1.86 at 10, where that
+floor and not the lanes sets the rate; those streams lie outside the goal.
+
+The first pass, on release 1.2's RTL with the draw numbers mapped to seeds and origins another way, made
+14,970 runs of 14,440 draws: the 66 rasters and the grouped stream at 10 draws, then the 52 rasters with any
+draw at 24 or more terms and the grouped stream at 100 (the first 10 again), then the nine rasters at 1,000
+more. One draw of rasters with x steps of 4 to 8 units in bands 192 high failed: its output word 6,511
+carried another shot's dose and base. That was the bypass table's overflow of design review N1, and the draw
+is case bypass_room. The worst figure among the others was 1.1267.
 
 Where the lane cycles go
 ------------------------
@@ -207,8 +311,8 @@ chain of updates of one stage, each of which reads the previous epoch's new dose
 once in 10 cycles against 13.2 cycles an epoch, together with a supply of grantable terms that runs short
 once that chain is eased.
 
-The goal stays open at 1.0903, the figure of the workload raster, which is the worst of the set. The
-rasters are limited by the supply of grantable terms, at which none of the three attempts was aimed (the
+The goal stays open. The listed miss is 1.1273, the worst of the spread above, and the workload gives
+1.0903. The rasters are limited by the supply of grantable terms, at which none of the three attempts was aimed (the
 second moved loss from the chain to that supply on the grouped workload). A further step would have to
 raise the sort rate from the pair buffers into the bank queues, or spread a raster's terms more evenly
 over the banks, and for the grouped stream shorten the chain as well.

@@ -129,5 +129,11 @@ tag, and the update tracker keeps the gate open while any tag is in use, so the 
 never alone holds the gate open in this run, nor, by reading the RTL, in any other. These copies were made by hand and are not the command's mutants, and the judgement on mutant 1 is not
 a proof.
 
+The mutant check was run again with the command at 1.6d on release 1.2's RTL with ``patience = 5`` in a
+copy of the configuration (``--only mutants``, 581 s at six jobs). The proofs kept their 20 s CPU limit,
+and the check left the same five survivors of the all-module draw and the same six of the control draw.
+Release 1.3's RTL, whose only change lies in the update tracker's room check, gave the same draw and the
+same survivors in the CI set and in the release run R18.
+
 The control bar (14 of 20) is met; the bar over all modules (26 of 30) is one short, and the survivors
 above are judged out of the ports' reach. The mutant check stays in signoff/pending.

@@ -5,7 +5,8 @@ One row a run and stage: setup at SS (func), hold at SS and FF, on estimated wir
 and on extracted wires after detailed routing. Run records: runs/layout_to_gds.rst (interim netlist, R1
 to R5), runs/sizing.rst, runs/throughput.rst, runs/timing.rst, runs/signoff_first.rst, runs/rtl_freeze.rst
 runs/signoff_r9.rst, runs/signoff_r10.rst, runs/signoff_r11.rst, runs/signoff_r12.rst, runs/clock_tree.rst,
-runs/signoff_r13.rst, runs/eco1.rst, runs/signoff_r15.rst, runs/signoff_r16.rst and runs/signoff_r17.rst.
+runs/signoff_r13.rst, runs/eco1.rst, runs/signoff_r15.rst, runs/signoff_r16.rst, runs/signoff_r17.rst and
+runs/signoff_r18.rst.
 
 .. table::
 
@@ -58,6 +59,10 @@ runs/signoff_r13.rst, runs/eco1.rst, runs/signoff_r15.rst, runs/signoff_r16.rst 
    R17    1.2          clock tree    met       0            0 / 0       --        --     124,359   20,315.1
    R17    1.2          global route  met       0            0 / 0       0         --     126,528   20,442.6
    R17    1.2          route         met       0            0 / 0       0         0      126,528   20,442.6
+   R18    1.3          placement     -16.9     -0.05        0 / --      --        --     119,725   19,483.8
+   R18    1.3          clock tree    met       0            0 / 0       --        --     124,281   20,348.0
+   R18    1.3          global route  met       0            0 / 0       0         --     126,791   20,476.6
+   R18    1.3          route         met       0            0 / 0       0         0      126,791   20,476.6
    =====  ===========  ============  ========  ===========  ==========  ========  =====  ========  ===========
 
 The R1 to R5 rows are on copies of the RTL taken while it was being written, and judge the stages, not the
@@ -124,3 +129,10 @@ meet. Its global route has 18 edges over the adjusted capacity and no overflow. 
 own timing has 277.2 ps of clk insertion at SS and 115.3 ps for clk_reg, and the worst hold slack on the
 routed wires is 11.0 ps. Synthesis through the GDS and the views took 7 minutes at six threads.
 
+R18 is release 1.3 (runs/signoff_r18.rst), a new run of the whole flow on release 1.2's RTL with the mend
+of design review N1, at the same outline, grid and settings, built from a clean checkout of commit
+f188afa and equal byte for byte to the working-tree build before it. Its placement misses setup by 16.9 ps
+with ideal clocks, and the tree and the repair after it meet. Its global route has 113 edges over the
+adjusted capacity and no overflow. After routing the flow's own timing has 257.1 ps of clk insertion at SS
+and 127.0 ps for clk_reg, and the worst hold slack on the routed wires is 8.2 ps. Synthesis through the GDS
+and the views took 6 minutes at six threads.

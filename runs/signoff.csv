@@ -4,22 +4,22 @@ cliffside,bench_idle_end_ns,23666.1
 cliffside,bench_idle_start_ns,19666.1
 cliffside,bench_lanes,6
 cliffside,bench_neighbors_per_shot,27.196
-cliffside,bench_window_end_ns,117173
-cliffside,bench_window_start_ns,51953.6
-cliffside,cell_area_um2,20442.6
+cliffside,bench_window_end_ns,117176
+cliffside,bench_window_start_ns,51956.6
+cliffside,cell_area_um2,20476.6
 cliffside,core_area_um2,62052.5
 cliffside,die_area_um2,64264
-cliffside,excepted_endpoints,12746
+cliffside,excepted_endpoints,12758
 cliffside,exceptions,20
-cliffside,hold_slack_ns,0.010061
+cliffside,hold_slack_ns,0.00836
 cliffside,lane_cycles_per_term,1.09031
 cliffside,max_delays_ns,11
 cliffside,period_ns,1
-cliffside,power_mw,192.363
-cliffside,setup_slack_ns,0.029929
-cliffside,synth_cells,111514
-cliffside,timed_endpoints,116517
-cliffside,wire_length_um,998913
+cliffside,power_mw,192.5
+cliffside,setup_slack_ns,0.033778
+cliffside,synth_cells,110022
+cliffside,timed_endpoints,116541
+cliffside,wire_length_um,1.00483e+06
 cliffside_eco1,bench_cycles_per_shot,13.197
 cliffside_eco1,bench_idle_end_ns,23666.1
 cliffside_eco1,bench_idle_start_ns,19666.1

@@ -39,12 +39,13 @@ edge or at the given offset above one (bins are 256 units), or, for a drawn stre
 
 Every output word of every stream matched the model. Each run took under 1.2 s with the bench built. The
 workload case, whose figure sign-off reads and whose steady-state window gives the power window
-(``window_start_ns`` 51,953.6 and ``window_end_ns`` 117,172.6), is a raster in write order with x steps of
-4 to 12 units in bands 256 units high, the first band 64 units above a bin edge (seed 6). The two drawn
-streams are the draws with the highest figure of the whole spread and of the rasters with x steps of 3 to
-9 units in bands 256 high. Case bypass_room stalls the bypass table's write-backs near its end (design
-review N1). Until release 1.1 the workload was the first 4,000 shots of the grouped stream, measured over
-outputs 1,000 to 3,500, which gave 13.197 cycles a shot at 26.03 terms an update, a figure of 1.0141.
+(``window_start_ns`` 51,956.6 and ``window_end_ns`` 117,175.6 in run R18), is a raster in write order with
+x steps of 4 to 12 units in bands 256 units high, the first band 64 units above a bin edge (seed 6). The
+two drawn streams are the draws with the highest figure of the whole spread and of the rasters with x
+steps of 3 to 9 units in bands 256 high. Case bypass_room stalls the bypass table's write-backs near its
+end (design review N1). Until release 1.1 the workload was the first 4,000 shots of the grouped stream,
+measured over outputs 1,000 to 3,500, which gave 13.197 cycles a shot at 26.03 terms an update, a figure
+of 1.0141.
 
 Spread over drawn streams
 -------------------------
@@ -312,7 +313,7 @@ once in 10 cycles against 13.2 cycles an epoch, together with a supply of granta
 once that chain is eased.
 
 The goal stays open. The listed miss is 1.1273, the worst of the spread above, and the workload gives
-1.0903. The rasters are limited by the supply of grantable terms, at which none of the three attempts was aimed (the
-second moved loss from the chain to that supply on the grouped workload). A further step would have to
-raise the sort rate from the pair buffers into the bank queues, or spread a raster's terms more evenly
-over the banks, and for the grouped stream shorten the chain as well.
+1.0903. The rasters are limited by the supply of grantable terms, at which none of the three attempts was
+aimed (the second moved loss from the chain to that supply on the grouped workload). A further step would
+have to raise the sort rate from the pair buffers into the bank queues, or spread a raster's terms more
+evenly over the banks, and for the grouped stream shorten the chain as well.

@@ -5,7 +5,7 @@ The writer's data-path chip carries four instances of ``cliffside``, one for eac
 Each instance is a hard block with its own clock tree, power grid and scan chains, built on the same
 seven-metal ASAP7 stack as the chip, which has nothing above M7. The ports and registers are defined in
 the Cliffside-HC interface specification. This document gives what the chip needs to place, feed, time,
-program and test the block. Figures that depend on the layout come from the release 1.2 layout (run R17)
+program and test the block. Figures that depend on the layout come from the release 1.3 layout (run R18)
 and are marked with it.
 
 Outline and pins
@@ -19,21 +19,21 @@ Every signal pin is a shape 0.024 um wide that reaches 0.084 um into the block f
 routing track of its layer. On M4 and M5 the tracks have a pitch of 0.048 um and an offset of 0.012 um
 from the block origin.
 
-.. table:: Signal pins (release 1.2 layout, run R17, centres in um from the block origin)
+.. table:: Signal pins (release 1.3 layout, run R18, centres in um from the block origin)
 
    ==============================================  =====  =====  ===============================  =====
    pins                                            edge   layer  position                         count
    ==============================================  =====  =====  ===============================  =====
    shot_in_data, shot_in_valid, shot_in_ready      west   M4     y 45.228 to 122.316              130
-                                                                 (valid 72.204, ready 70.956)
-   shot_out_data, shot_out_valid, shot_out_ready   east   M4     y 60.684 to 110.220              130
-                                                                 (valid 102.636, ready 103.116)
+                                                                 (valid 66.252, ready 66.924)
+   shot_out_data, shot_out_valid, shot_out_ready   east   M4     y 54.444 to 104.940              130
+                                                                 (valid 101.868, ready 101.964)
    clk                                             south  M5     x 147.804                        1
-   scan_en                                         south  M5     x 154.956                        1
-   scan_mode, rst_n, rst_reg_n                     south  M5     x 216.588, 217.068, 223.980      3
-   register port (reg_*) and clk_reg               south  M5     x 243.660 to 266.220             84
-                                                                 (clk_reg 253.548)
-   scan_in, scan_out                               south  M5     x 18.348 to 297.804              32
+   scan_en                                         south  M5     x 163.308                        1
+   scan_mode, rst_n, rst_reg_n                     south  M5     x 243.372, 250.572, 260.268      3
+   register port (reg_*) and clk_reg               south  M5     x 256.620 to 280.908             84
+                                                                 (clk_reg 267.756)
+   scan_in, scan_out                               south  M5     x 22.764 to 297.708              32
    ==============================================  =====  =====  ===============================  =====
 
 The abstract view and the routed DEF give the position of every pin. The north edge carries no signal
@@ -111,18 +111,18 @@ Routing over the block
 Nothing may be routed over the block. The routed design uses every layer from M1 to M7 across the whole
 outline, and the chip has no layer above M7.
 
-.. table:: Layer use in the routed DEF (release 1.2 layout, run R17)
+.. table:: Layer use in the routed DEF (release 1.3 layout, run R18)
 
    =====  =================  ================================================================
    layer  signal wire (mm)   supply
    =====  =================  ================================================================
    M1     pin access only    rails on every row
-   M2     168.1              follow-pins on every row
-   M3     271.1
-   M4     269.2              the macros' own supply bars
-   M5     151.5              straps 0.408 um wide every 2.4 um a net, 0.120 um over the macros
-   M6     101.4              straps 0.544 um wide every 2.56 um a net, 43% of the layer
-   M7     37.7               straps 0.544 um wide every 1.92 um a net, 57% of the layer
+   M2     168.0              follow-pins on every row
+   M3     267.8
+   M4     269.4              the macros' own supply bars
+   M5     149.5              straps 0.408 um wide every 2.4 um a net, 0.120 um over the macros
+   M6     107.9              straps 0.544 um wide every 2.56 um a net, 43% of the layer
+   M7     42.2               straps 0.544 um wide every 1.92 um a net, 57% of the layer
    =====  =================  ================================================================
 
 The abstract obstructs every layer from M1 to M7 over the whole outline, so a chip router keeps its wires
@@ -139,7 +139,7 @@ block's supply pins are those ends, each as wide as its strap (0.544 um) and 1.0
 The grid script (``flow/grid.tcl``) builds the straps and their pins, and the power grid document derives
 their widths and pitches.
 
-.. table:: Supply pins (release 1.2 layout, run R17, centres in um from the block origin)
+.. table:: Supply pins (release 1.3 layout, run R18, centres in um from the block origin)
 
    ====  =====  ============  ==========================================  =============
    net   layer  edges         positions                                   pins per edge
@@ -157,12 +157,12 @@ continuations with M7 straps, as the block joins its own at every crossing. In t
 table these straps run over the routes, which use M2 to M5.
 
 Sign-off computes the static drop with every strap end held at the supply, so its figures hold only when
-the chip feeds every end. In run R17 the worst drop was 1.88% on VDD (13.1 mV) and 1.93% on VSS (13.5 mV),
-against the block's limit of 2.5% of 0.7 V, with the block drawing 192 mW in the workload, about 275 mA a
+the chip feeds every end. In run R18 the worst drop was 1.84% on VDD (12.8 mV) and 1.89% on VSS (13.2 mV),
+against the block's limit of 2.5% of 0.7 V, with the block drawing 192.5 mW in the workload, about 275 mA a
 rail. The power is an estimate, because the macros are counted at fixed figures (2 mW for each 256x32,
 3 mW for each 256x64 and 5 mW for each 256x128). The chip's drop up to the strap ends adds to the block's.
-If the chip holds 2.5% from its supply to the block's cells, its own grid may drop at most 0.62 points
-(4.4 mV) on VDD and 0.57 points (4.0 mV) on VSS at the block's current.
+If the chip holds 2.5% from its supply to the block's cells, its own grid may drop at most 0.66 points
+(4.7 mV) on VDD and 0.61 points (4.3 mV) on VSS at the block's current.
 
 Clocks and resets
 -----------------
@@ -171,14 +171,14 @@ Clocks and resets
 
    =======  ============  ==========  =======  ==================================
    clock    pin           functional  shift    mean arrival at the registers (ps)
-                                               SS / TT / FF, run R17
+                                               SS / TT / FF, run R18
    =======  ============  ==========  =======  ==================================
-   clk      M5, x 147.80  1.0 GHz     100 MHz  277.2 / 214.1 / 180.3
-   clk_reg  M5, x 253.55  100 MHz     100 MHz  115.3 / 87.1 / 71.7
+   clk      M5, x 147.80  1.0 GHz     100 MHz  257.1 / 200.3 / 170.6
+   clk_reg  M5, x 267.76  100 MHz     100 MHz  127.0 / 96.5 / 79.7
    =======  ============  ==========  =======  ==================================
 
 The two clocks are asynchronous. The arrival is the mean over the flops' clock pins of each clock, each
-taken midway between its early and late arrival, on the routed wires of the release 1.2 layout (run R17)
+taken midway between its early and late arrival, on the routed wires of the release 1.3 layout (run R18)
 with the functional constraints. The macros' clock pins and the clock gates are left out of the mean. The
 kit has one RC set, so one extraction serves all three corners, and the loads of the macros' clock pins
 come from their typical-only view at each corner.
@@ -300,28 +300,28 @@ output's maximum is its budget less the early arrival and its minimum the negati
 build reads each file back and checks that every port is constrained and times as the sign-off
 constraints do.
 
-.. table:: Port delays of the hand-off constraints at SS, functional mode (make views on run R17)
+.. table:: Port delays of the hand-off constraints at SS, functional mode (make views on run R18)
 
    ============================================  ====================  ===========  ===========
    ports                                         delay                 maximum      minimum
                                                                        (ps)         (ps)
    ============================================  ====================  ===========  ===========
-   shot_in_valid, shot_in_data                   input, clk            749.4        255.0
-   shot_in_ready                                 output, clk           195.0        -299.4
-   shot_out_valid, shot_out_data                 output, clk           145.0        -299.4
-   shot_out_ready                                input, clk            699.4        255.0
-   reg_req, reg_write, reg_addr, reg_wdata       input, clk_reg        5,124.4      106.0
-   reg_ack, reg_rdata                            output, clk_reg       4,894.0      -124.4
+   shot_in_valid, shot_in_data                   input, clk            730.4        233.8
+   shot_in_ready                                 output, clk           216.2        -280.4
+   shot_out_valid, shot_out_data                 output, clk           166.2        -280.4
+   shot_out_ready                                input, clk            680.4        233.8
+   reg_req, reg_write, reg_addr, reg_wdata       input, clk_reg        5,136.5      117.5
+   reg_ack, reg_rdata                            output, clk_reg       4,882.5      -136.5
    ============================================  ====================  ===========  ===========
 
-At SS the reference register sees ``clk`` at 255.0 ps early and 299.4 ps late, and ``clk_reg`` at
-106.0 ps and 124.4 ps.
+At SS the reference register sees ``clk`` at 233.8 ps early and 280.4 ps late, and ``clk_reg`` at
+117.5 ps and 136.5 ps.
 
 Timing exceptions
 ^^^^^^^^^^^^^^^^^
 
 Every exception of the two modes covers a crossing between the clocks or a reset input, and every
-maximum delay ignores clock latency. The endpoint counts are those of the release 1.2 layout (run R17).
+maximum delay ignores clock latency. The endpoint counts are those of the release 1.3 layout (run R18).
 
 .. table:: Exceptions in functional mode (constraints/func.sdc)
 
@@ -375,29 +375,29 @@ maximum delay ignores clock latency. The endpoint counts are those of the releas
                                                   them directly. ``scan_en``, which is timed as a scan
                                                   port of ``clk``, reaches the gates.
    clk to clk_reg  no hold check       94         the same endpoints, for the same reason.
-   rst_n           max delay 10 ns     6,084      the flops on either clock whose next state ``rst_n``
+   rst_n           max delay 10 ns     6,090      the flops on either clock whose next state ``rst_n``
                                                   sets once ``scan_mode`` bypasses the synchronizers
-                                                  (6,081), the first stages of the core reset's two
+                                                  (6,087), the first stages of the core reset's two
                                                   synchronizers (2), and the enable of the root clock
                                                   gate (1), which the core reset opens. One shift period
                                                   bounds the port.
-   rst_n           no hold check       6,084      the same endpoints, for the same reason.
+   rst_n           no hold check       6,090      the same endpoints, for the same reason.
    rst_reg_n       max delay 10 ns     56         the register port's ``clk_reg`` flops (55) and the
                                                   register-port reset synchronizer's first stage (1).
                                                   One shift period bounds the port.
    rst_reg_n       no hold check       56         the same endpoints, for the same reason.
    ==============  ==================  =========  ======================================================
 
-The counts were made with OpenROAD on the routed DEF of the release 1.2 layout (run R17), read with the
+The counts were made with OpenROAD on the routed DEF of the release 1.3 layout (run R18), read with the
 technology, cell and macro LEFs, the SS Liberty and each mode's constraints as sign-off reads them, with the
 clocks propagated. For each exception the setup and hold paths with its own ``-from`` and ``-to`` were
 listed, one path for each endpoint, and the distinct endpoints were counted. The timer reports no path
 that a no-hold exception removes, so the hold paths were listed with those exceptions lifted in that
-session alone. In both modes the clocks match 26,829 register clock pins on ``clk`` (26,805 flops and the
+session alone. In both modes the clocks match 26,835 register clock pins on ``clk`` (26,811 flops and the
 24 macros) and 91 on ``clk_reg``. Neither mode has a multicycle path.
 
 Case analysis sets the mode. In functional mode it holds ``scan_en`` and ``scan_mode`` at 0. In shift it
-holds ``scan_mode`` and the SE pins of the 26,890 scan flops at 1. It leaves ``scan_en`` live, because the
+holds ``scan_mode`` and the SE pins of the 26,896 scan flops at 1. It leaves ``scan_en`` live, because the
 timer passes no rising clock edge through a gate whose test enable is a constant 1, so every register is
 clocked in shift too. ``scan_en`` has no exception of its own. It is timed as a scan port of ``clk``, with
 2,000 ps outside, into the test enables of all 1,923 clock gates, and the six gates on ``clk_reg`` take it
@@ -452,22 +452,22 @@ Every flop except the six of the reset synchronizers is a mux-D scan flop. The f
 location into 16 chains, one clock to a chain, and chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``.
 
-.. table:: Scan chains (release 1.2 layout, run R17, 26,890 flops)
+.. table:: Scan chains (release 1.3 layout, run R18, 26,896 flops)
 
    =======  =======  ===============  =========================================
    chains   clock    flops a chain    polarity
    =======  =======  ===============  =========================================
-   0 to 14  clk      1,786 or 1,787   chains of 1,787 flops invert
+   0 to 14  clk      1,787 or 1,788   chains of 1,787 flops invert
    15       clk_reg  87               inverts
    =======  =======  ===============  =========================================
 
-Chains 0 and 7 hold 1,786 flops and the other clk chains 1,787. The kit's scan flops have only an
+Chains 3, 7, 11 and 14 hold 1,788 flops and the other clk chains 1,787. The kit's scan flops have only an
 inverting output, so a chain with an odd number of flops inverts. The chain order is written with the
 layout (``scan_chains.txt`` in the flow's report folder), and the project's shift simulation flushed every
-chain of the routed netlist of the release 1.2 layout (run R17).
+chain of the routed netlist of the release 1.3 layout (run R18).
 
 For shift, ``scan_mode`` and ``scan_en`` are held high and both clocks run at 100 MHz. Chains 0 to 14
-shift on ``clk`` and chain 15 on ``clk_reg``, so the tester pulses both, and 1,787 shift cycles load every
+shift on ``clk`` and chain 15 on ``clk_reg``, so the tester pulses both, and 1,788 shift cycles load every
 chain. ``scan_en`` is the test enable of the root clock gate and of every gate inferred in synthesis
 (1,923 gates in all, six of them on ``clk_reg``), so shift clocks every flop, and the shift constraints
 time it into those test enables as a scan port of ``clk``. ``scan_mode`` passes the resets around their
@@ -478,40 +478,45 @@ modes are constrained, so capture is not timed.
 Releases
 --------
 
-Release 1.2 is a new layout (run R17) of the RTL with ECO 1 in it and two mends. The register port
-withdraws a request that ``reg_ack`` answered before a core reset, and the root clock gate is open while
-the core reset is asserted. The interface specification gives both. Release 1.1 was ECO 1 made on
-release 1.0's routed layout.
+Release 1.3 is a new layout (run R18) of release 1.2's RTL with one mend: the search now keeps a bypass
+entry for each update through the six cycles between its sum read and the insert of its new dose, where
+before a stream whose write-backs stalled could overflow the bypass table and give one output word another
+shot's dose and base (design review N1). The ports, the register map and the function are unchanged.
+Release 1.2 was a new layout of the RTL with ECO 1 in it, in which the register port withdraws a request
+that ``reg_ack`` answered before a core reset and the root clock gate is open while the core reset is
+asserted, and release 1.1 was ECO 1 made on release 1.0's routed layout.
 
 The outline is the frozen one of every release (die 306.720 x 209.520 um, core 302.400 x 205.200 um),
 and the supply pins and grid are unchanged. The signal pins keep their names, directions, edges, layers
-and shapes, but they were placed again for the new layout. Of the 381 signal pins only ``clk`` and 36
-shot data pins keep their positions. The other 344 stand elsewhere on the same edge, and the order along
-each edge has changed. The abstract LEF of release 1.2 therefore differs from that of releases 1.0 and
-1.1, which are equal, in the signal pin positions alone. Its size, obstructions and supply pins are the
-same. The chip's routes to the block must follow the pin table above.
+and shapes, but each new layout places them again. Of the 381 signal pins of release 1.3 only ``clk`` and
+35 shot data pins stand where they stood in release 1.2. The other 345 stand elsewhere on the same edge,
+and the order along each edge has changed. The abstract LEF of release 1.3 therefore differs from that of
+release 1.2 in the signal pin positions; its size, obstructions and supply pins are the same. The chip's
+routes to the block must follow the pin table above.
 
-A chip that was timed against the views of release 1.0 or 1.1 must be timed again against those of
-release 1.2, which are committed in ``views/``. The clock arrivals, the port delays of the hand-off
+A chip that was timed against the views of an earlier release must be timed again against those of
+release 1.3, which are committed in ``views/``. The clock arrivals, the port delays of the hand-off
 constraints and the scan chains are those given above.
 
-The revision field of ID (bits 11:8) tells release 1.0 (0) from releases 1.1 and 1.2 (1). The register
-map is unchanged from release 1.1, so ID reads 0x4843_0106 in both, and software cannot tell release 1.2
-from release 1.1 by ID.
+The revision field of ID (bits 11:8) tells release 1.0 (0) from releases 1.1 to 1.3 (1). The register
+map is unchanged from release 1.1, so ID reads 0x4843_0106 in all three, and software cannot tell
+releases 1.1, 1.2 and 1.3 apart by ID.
 
 Open items
 ----------
 
-The block is not signed off. The release run R17 ended ``SIGNOFF OPEN`` with 27 checks passed and two open,
+The block is not signed off. The release run R18 ended ``SIGNOFF OPEN`` with 27 checks passed and two open,
 the throughput goal and the mutant bar, and the items below stand on the pending list:
 
-- the throughput goal, 1.0903 against 1.0 on the workload, the worst of the eight steady streams of
-  runs/throughput.rst (1.0038 to 1.0903). The workload is a raster written in order along x, with x steps
-  of 4 to 12 units and y anywhere in bands 256 units high, in which a shot leaves every 14.83 cycles at
-  27.20 terms an update, about 67.4 M shots/s at 1.0 GHz. Dense shot groups written from their middle
-  outward give 1.0157 (13.32 cycles a shot at 26.22 terms, about 75.1 M shots/s). Rasters of other seeds
-  can be slower than the workload, since the figure of one kind of raster moves by a few percent with the
-  seed.
+- the throughput goal. The listed miss is 1.1273 against 1.0, the worst figure over 15,700 drawn steady
+  streams (runs/throughput.rst, ``make throughput-spread``): rasters written in order along x with x steps
+  from 1 to 15 units in bands 128 to 512 units high, each band placed anywhere in the bins, 66 geometries
+  of 100 to 1,100 draws each, and dense shot groups at 100 draws, of which 10,850 draws have 24 or more
+  terms an update. On every draw a shot left within 1.1273 x terms / 2 cycles: 13.5 cycles at 24 terms
+  (73.9 M shots/s at 1.0 GHz), 16.9 at 30 (59.1 M shots/s) and 19.2 at 34 (52.2 M shots/s). The worst
+  draw, rasters with x steps of 5 to 15 units in bands 128 units high, gave 13.58 cycles a shot at 24.10
+  terms (73.6 M shots/s), and the lowest rate of any draw was 54.3 M shots/s at 34.3 terms. The workload
+  that sign-off reads gives 1.0903 (14.83 cycles a shot at 27.20 terms, 67.4 M shots/s).
 - the mutant bar over all modules, 25 of 30 against 26. The five survivors change only the root clock
   gate's enable, which the ports show only as power, and the project's own check of the gating stands in.
 - bit 33 of the lane accumulators, which no chip run reaches; one lane alone is tested past 2^33.

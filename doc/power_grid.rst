@@ -7,7 +7,7 @@ straps run east to west and M7 straps north to south, and both are joined to M5 
 every crossing. Nothing is drawn above M7. The grid script (flow/grid.tcl) holds every width and pitch
 below at its top.
 
-.. table:: Straps (runs R10 to R13 and R17)
+.. table:: Straps (runs R10 to R13, R17 and R18)
 
    =====  ===========  ==========  ============================  =========================================
    layer  direction    width (um)  pitch of one net (um)         reach
@@ -35,10 +35,10 @@ Supply pins
 
 The chip has nothing above M7 either, so it cannot reach the block from above. The block's supply pins
 are the strap ends on its edges, each 1 um long: M7 ends on the north and south edges and M6 ends on the
-east and west edges. With the frozen outline the pins of runs R13 and R17, the same as those of R10
+east and west edges. With the frozen outline the pins of runs R13, R17 and R18, the same as those of R10
 to R12, are:
 
-.. table:: Supply pins of runs R13 and R17 (die 306.720 x 209.520 um, positions of pin centres in um)
+.. table:: Supply pins of runs R13, R17 and R18 (die 306.720 x 209.520 um, positions of pin centres in um)
 
    ====  =====  ===============  ==========================================  ====
    net   layer  edges            positions                                   pins
@@ -57,7 +57,8 @@ Static drop
 
 The limit is 2.5% of the 0.7 V supply on each rail, with each 256x32 macro counted at 2 mW, each 256x64 at
 3 mW and each 256x128 at 5 mW; sign-off puts the block's power in the workload at 196 mW (runs R8 and R9),
-197 mW (R10 and R11), 195 mW (R12 and R13) and 192 mW (R17, on the raster workload of release 1.2).
+197 mW (R10 and R11), 195 mW (R12 and R13), 192 mW (R17, on the raster workload of release 1.2) and
+192.5 mW (R18, release 1.3, on the same workload).
 
 .. table:: Worst static drop in sign-off
 
@@ -72,6 +73,7 @@ The limit is 2.5% of the 0.7 V supply on each rail, with each 256x32 macro count
    R13   as R10 (R12 with the macro clock buffers    1.79% (12.5 mV)     1.87% (13.1 mV)
          moved; release 1.0)
    R17   as R10 (release 1.2, placed anew)           1.88% (13.1 mV)     1.93% (13.5 mV)
+   R18   as R10 (release 1.3, placed anew)           1.84% (12.8 mV)     1.89% (13.2 mV)
    ====  ==========================================  ==================  ==================
 
 In R8 the worst points lay near the middle of the die (162, 117 um for VDD), as they must where current
@@ -126,3 +128,8 @@ R17, release 1.2, is a new layout of its RTL on the same outline and grid, built
 commit 91c7ba6, with the same strap ends. Sign-off measured 1.88% on VDD and 1.93% on VSS, within the
 limit by 0.62 and 0.57 points, with both worst points at clock-tree buffers near the die's middle
 (167.0, 94.2 um on VDD and 159.4, 102.1 um on VSS).
+
+R18, release 1.3, is a new layout of its RTL on the same outline and grid, built from a clean checkout of
+commit f188afa, with the same strap ends. Sign-off measured 1.84% on VDD and 1.89% on VSS, within the
+limit by 0.66 and 0.61 points, with both worst points at clock-tree leaf buffers near the die's middle
+(157.4, 113.1 um on VDD and 170.5, 99.4 um on VSS).

@@ -486,14 +486,14 @@ flop. The shift constraints hold the scan flops' SE pins at 1 rather than scan_e
 passes no rising edge through a gate whose test enable is a constant 1, and they time scan_en into the
 test enables as a scan port. The tree balances the gated and ungated branches against each other. At SS
 the mean clock arrivals of the registers behind the root gate alone, behind a further gate, on the
-ungated clock and behind gates on the ungated clock lie within 4 ps of one another (276.3 to 279.8 ps in
-the release 1.2 layout, run R17). The macro
+ungated clock and behind gates on the ungated clock lie within 11 ps of one another (256.4 to 266.9 ps in
+the release 1.3 layout, run R18). The macro
 clock pins are clocked early on purpose. Each macro gets a buffer of its own, fed from the register tree
 two levels above the leaf buffer nearest to its clock pin and placed halfway to the pin. A macro hung on a
 leaf came up to 150 ps late where that leaf stood far away, and a late macro clock needs hold buffers at
 every macro input. An early one costs little, because every macro input and output has a register of its
-own. At SS the macro pins of the south row arrive on average 11 ps before the registers behind the root
-gate and those of the north row 5 ps before them (266.8 and 273.1 ps against 277.7 ps in run R17; 260.8
+own. At SS the macro pins of the south row arrive on average 17 ps before the registers behind the root
+gate and those of the north row 2 ps before them (240.5 and 255.3 ps against 257.5 ps in run R18; 260.8
 and 272.2 ps against 288.1 ps in release 1.0's run R13). clk_reg has its own small tree.
 
 The register port crosses between the clocks through two-flop synchronizers on the request and the

@@ -283,9 +283,10 @@ test of N1 was seen to fail on the RTL of release 1.2, and that of N2 fails at a
          then went to the old entry's bank with the
          new word (a wrong dose and base on one
          output word)
-   N2    the listed throughput miss, 1.0903, was     moderate  the miss is listed as the worst figure      make throughput-spread, which
-         the worst of eight streams, and rasters of            over 15,700 drawn steady streams of 67      fails on a figure above the
-         other draws and origins ran slower (up to             kinds, 1.1273, with the streams and draws   listed miss
-         1.108), so a channel's rate could not be              it was taken over and the rate it means
-         planned from it                                       (runs/throughput.rst)
+   N2    the listed throughput miss, 1.0903, was     moderate  the miss is listed as the worst figure at   make throughput-spread, which
+         the worst of eight streams, and rasters of            24 or more terms an update over 15,700      fails on a figure above the
+         other draws and origins ran slower (up to             drawn steady streams of 67 kinds, 1.1273,   listed miss at 24 or more
+         1.108), so a channel's rate could not be              with the streams and draws it was taken     terms an update
+         planned from it                                       over and the rate it means at those terms
+                                                               (runs/throughput.rst)
    ====  ==========================================  ========  ==========================================  ==============================

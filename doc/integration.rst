@@ -508,14 +508,17 @@ Open items
 The block is not signed off. The release run R18 ended ``SIGNOFF OPEN`` with 27 checks passed and two open,
 the throughput goal and the mutant bar, and the items below stand on the pending list:
 
-- the throughput goal. The listed miss is 1.1273 against 1.0, the worst figure over 15,700 drawn steady
-  streams (runs/throughput.rst, ``make throughput-spread``): rasters written in order along x with x steps
-  from 1 to 15 units in bands 128 to 512 units high, each band placed anywhere in the bins, 66 geometries
-  of 100 to 1,100 draws each, and dense shot groups at 100 draws, of which 10,850 draws have 24 or more
-  terms an update. On every draw a shot left within 1.1273 x terms / 2 cycles: 13.5 cycles at 24 terms
-  (73.9 M shots/s at 1.0 GHz), 16.9 at 30 (59.1 M shots/s) and 19.2 at 34 (52.2 M shots/s). The worst
-  draw, rasters with x steps of 5 to 15 units in bands 128 units high, gave 13.58 cycles a shot at 24.10
-  terms (73.6 M shots/s), and the lowest rate of any draw was 54.3 M shots/s at 34.3 terms. The workload
+- the throughput goal. The listed miss is 1.1273 against 1.0, the worst figure at 24 or more terms an
+  update over 15,700 drawn steady streams (runs/throughput.rst, ``make throughput-spread``): rasters
+  written in order along x with x steps from 1 to 15 units in bands 128 to 512 units high, each band placed
+  anywhere in the bins, 66 geometries of 100 to 1,100 draws each, and dense shot groups at 100 draws, of
+  which 10,850 draws have 24 or more terms an update. On every draw of 24 or more terms an update a shot
+  left within 1.1273 x terms / 2 cycles: 13.5 cycles at 24 terms (73.9 M shots/s at 1.0 GHz), 16.9 at 30
+  (59.1 M shots/s) and 19.2 at 34 (52.2 M shots/s). The worst of these draws, rasters with x steps of 5 to
+  15 units in bands 128 units high, gave 13.58 cycles a shot at 24.10 terms (73.6 M shots/s), and the
+  lowest rate of any draw was 54.3 M shots/s at 34.5 terms. Below 24 terms an update, which the goal does
+  not cover, the bound does not hold: the highest figures rise to 1.19 at 20 terms and 1.86 at 10, so a
+  channel that sends such streams plans its rate from those figures. The workload
   that sign-off reads gives 1.0903 (14.83 cycles a shot at 27.20 terms, 67.4 M shots/s).
 - the mutant bar over all modules, 25 of 30 against 26. The five survivors change only the root clock
   gate's enable, which the ports show only as power, and the project's own check of the gating stands in.

@@ -62,8 +62,9 @@ middle of the die (VDD 12.8 mV at ``clkbuf_leaf_135__028119_``, VSS 13.2 mV at
 ``clkbuf_leaf_704__028119_``). The mutant check drew the same mutants as on release 1.2's RTL and left the
 same five survivors of the all-module draw and the same six of the control draw, so the row stays
 ``tool:``. The goal's figure is the workload's, 1.0903; the listed miss in its pending row is the worst of
-``make throughput-spread``, 1.1273, which the spread run beside this one repeated (every one of the 15,700
-draws equal to the recorded run's, no figure above 1.1273, 65 minutes at six jobs).
+``make throughput-spread`` at 24 or more terms an update, 1.1273, which the spread run beside this one
+repeated (every one of the 15,700 draws equal to the recorded run's, no figure above 1.1273 at 24 or more
+terms an update, 65 minutes at six jobs).
 
 Own checks
 ----------

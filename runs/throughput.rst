@@ -137,15 +137,16 @@ The rasters of x steps and bands 2 to 6, 128 (14.07 to 22.04), 2 to 8, 128 (12.0
 update in every draw (range in brackets), so they lie outside the goal.
 
 The listed miss is the worst figure at 24 or more terms an update, 1.1273: draw 465 of the rasters with x
-steps of 5 to 15 units in bands 128 units high, in which a shot leaves every 13.584 cycles at 24.10 terms
-an update, 73.6 M shots/s at 1.0 GHz. Since the figure is ``cycles_per_shot x 6 / (3 x terms)``, a shot
-then leaves within ``1.1273 x terms / 2`` cycles on every stream of the set: 13.5 cycles at 24 terms
-(73.9 M shots/s), 15.2 at 27 (65.7 M shots/s), 16.9 at 30 (59.1 M shots/s) and 19.2 at 34 (52.2 M
-shots/s). The lowest rate of any draw was 54.3 M shots/s, at 34.26 terms and a figure of 1.0793. The worst
-figures lie just above 24 terms, where each epoch's floor of about 10 cycles (the specification's
-"Throughput") weighs most: of the draws with 24 to 25 terms 1% lie above 1.1108, against 1.0906 at 29 to
-30 terms. Below 24 terms the highest figures rise quickly, to 1.19 at 20 terms and 1.86 at 10, where that
-floor and not the lanes sets the rate; those streams lie outside the goal.
+steps of 5 to 15 units in bands 128 units high, in which a shot leaves every 13.584 cycles at 24.10 terms an
+update, 73.6 M shots/s at 1.0 GHz. Since the figure is ``cycles_per_shot x 6 / (3 x terms)``, a shot then
+leaves within ``1.1273 x terms / 2`` cycles on every draw of 24 or more terms an update: 13.5 cycles at 24
+terms (73.9 M shots/s), 15.2 at 27 (65.7 M shots/s), 16.9 at 30 (59.1 M shots/s) and 19.2 at 34 (52.2 M
+shots/s). The lowest rate of any draw was 54.3 M shots/s, 18.401 cycles a shot at 34.47 terms and a figure
+of 1.0678 (draw 135 of the rasters with x steps of 3 to 9 units in bands 256 units high). The worst figures
+lie just above 24 terms, where each epoch's floor of about 10 cycles (the specification's "Throughput")
+weighs most: of the draws with 24 to 25 terms 1% lie above 1.1108, against 1.0906 at 29 to 30 terms. Below
+24 terms the highest figures rise quickly, to 1.19 at 20 terms and 1.86 at 10, where that floor and not the
+lanes sets the rate; those streams lie outside the goal, and the bound above does not hold for them.
 
 The first pass, on release 1.2's RTL with the draw numbers mapped to seeds and origins another way, made
 14,970 runs of 14,440 draws: the 66 rasters and the grouped stream at 10 draws, then the 52 rasters with any
@@ -312,8 +313,8 @@ chain of updates of one stage, each of which reads the previous epoch's new dose
 once in 10 cycles against 13.2 cycles an epoch, together with a supply of grantable terms that runs short
 once that chain is eased.
 
-The goal stays open. The listed miss is 1.1273, the worst of the spread above, and the workload gives
-1.0903. The rasters are limited by the supply of grantable terms, at which none of the three attempts was
-aimed (the second moved loss from the chain to that supply on the grouped workload). A further step would
-have to raise the sort rate from the pair buffers into the bank queues, or spread a raster's terms more
-evenly over the banks, and for the grouped stream shorten the chain as well.
+The goal stays open. The listed miss is 1.1273, the worst of the spread above at 24 or more terms an
+update, and the workload gives 1.0903. The rasters are limited by the supply of grantable terms, at which
+none of the three attempts was aimed (the second moved loss from the chain to that supply on the grouped
+workload). A further step would have to raise the sort rate from the pair buffers into the bank queues, or
+spread a raster's terms more evenly over the banks, and for the grouped stream shorten the chain as well.

@@ -22,7 +22,7 @@ figures and causes. **The block is not signed off**, since only `SIGNOFF PASS` i
 | hold at SS and FF, both modes | no negative slack | slack check passed with every register timed in both modes; +8.4 ps worst hold (FF, func and shift), +27.4 ps at SS | R18, sign-off |
 | placed design | worst slack no worse than -50 ps | -16.9 ps at SS after placement and its repair, ideal clocks; the placement check passed | R18 placement, sign-off |
 | static IR drop, each rail | at most 2.5% | VDD 1.84% (12.8 mV), VSS 1.89% (13.2 mV) (doc/power_grid.rst) | R18, sign-off |
-| throughput figure: cycles per shot x lanes / (3 x terms per update) | at most 1.0 | listed miss 1.1273, the worst of 15,700 drawn steady streams (rasters in 66 geometries, each band placed anywhere, and dense shot groups; 10,850 draws at 24 or more terms an update): 13.584 cycles a shot at 24.10 terms (73.6 M shots/s); on every draw a shot left within 1.1273 x terms / 2 cycles; 1.0903 on the workload that sign-off reads (14.826 cycles a shot, 27.20 terms an update, 6 lanes); three attempts, on the grouped workload, reached 1.0120 at best | make throughput-spread on the RTL of cd4d405; R18, sign-off |
+| throughput figure: cycles per shot x lanes / (3 x terms per update) | at most 1.0 | listed miss 1.1273, the worst figure at 24 or more terms an update over 15,700 drawn steady streams (rasters in 66 geometries, each band placed anywhere, and dense shot groups; 10,850 draws at 24 or more terms an update): 13.584 cycles a shot at 24.10 terms (73.6 M shots/s); on every draw of 24 or more terms an update a shot left within 1.1273 x terms / 2 cycles; 1.0903 on the workload that sign-off reads (14.826 cycles a shot, 27.20 terms an update, 6 lanes); three attempts, on the grouped workload, reached 1.0120 at best | make throughput-spread on the RTL of cd4d405; R18, sign-off |
 | terms per update in the workload | at least 24 | 27.20 | R18, sign-off |
 | dose loop, last term's dose read to new dose visible | at most 12 cycles | 12 cycles on every update (RTL assertion) | bench, built with assertions |
 | logic cells at synthesis | 100,000 planned in the limits, at most 150,000 | 110,022 (126,791 cells routed); the size check passes; cells by unit in the specification (release 1.0) | R18, sign-off; make sizing |
@@ -62,9 +62,10 @@ neither for the six cycles between its sum read and its new dose's insert, so wh
 stalled until the table was all but full a new dose could overwrite an entry that still waited for its
 write-back, and one output word then carried another shot's dose and base. A drawn raster of the
 throughput measurement showed it, in one draw of about 14,000; every earlier test had passed. The room
-check now counts those updates too. The throughput goal's miss is now listed with the worst figure over
-15,700 drawn steady streams. The register map is unchanged, so ID still reads 0x4843_0106, and the
-layout is new, so 345 of the 381 signal pins lie at new places on their edges against release 1.2.
+check now counts those updates too. The throughput goal's miss is listed with the worst figure at 24 or
+more terms an update over 15,700 drawn steady streams. The register map is unchanged, so ID still reads
+0x4843_0106, and the layout is new, so 345 of the 381 signal pins lie at new places on their edges
+against release 1.2.
 
 Release 1.2 mends two faults of releases 1.0 and 1.1 and three weaknesses of their constraints and
 measurements (design review R1 to R5). After a core reset, the register port served a request that `reg_ack` had answered before the
@@ -118,11 +119,11 @@ checks (`make checks`). `make units` runs the register test at each of the bench
 the register counts past 2^32 (`make counter-wrap`), a lane's sum past 2^33 (`make lane-sum`) and the dose
 update's busy term (`make dose-busy`). `make throughput-streams` runs the workload run on each steady
 stream of tests/cases/streams.txt and prints its figure, `make throughput-spread` runs it on the 15,700
-drawn streams of runs/throughput.rst and fails on a figure above the listed miss (52 minutes at eight
-jobs), `make throughput` counts where one stream's idle lane cycles go (`THROUGHPUT_CASE`, the
-workload by default), and `make sizing` counts cells and flops by unit. The flow runs at six threads
-(`THREADS` in flow/config.mk), and its results repeat exactly at that count. build/ is the build folder; a
-developer may make it a link to a folder elsewhere.
+drawn streams of runs/throughput.rst and fails on a figure above the listed miss at 24 or more terms an
+update (52 minutes at eight jobs), `make throughput` counts where one stream's idle lane cycles go
+(`THROUGHPUT_CASE`, the workload by default), and `make sizing` counts cells and flops by unit. The flow
+runs at six threads (`THREADS` in flow/config.mk), and its results repeat exactly at that count. build/ is
+the build folder; a developer may make it a link to a folder elsewhere.
 
 The project needs the machine's installed tools: the `signoff` command (the project's sign-off, which
 the project configures in signoff/ and does not change), the synthesis, layout, simulation and
@@ -158,13 +159,16 @@ clock gates, routing, DRC, LVS, the drop, power, equivalence of every netlist wi
 simulation, crossings, clocks, constraints, the outline goal, the rebuilt views, and all ten of the
 project's own checks. Open, in signoff/pending, each with its figure:
 
-- the throughput goal. The listed miss is 1.1273 against 1.0, the worst figure of `make throughput-spread`
-  over 15,700 drawn steady streams: rasters written in order along x in 66 geometries (x steps from 1 to
-  15 units, bands 128 to 512 units high, each band placed anywhere) at 100 to 1,100 draws each, and dense
-  shot groups at 100 draws, of which 10,850 draws have 24 or more terms an update. The worst draw, a raster
-  with x steps of 5 to 15 units in bands 128 units high, takes 13.58 cycles a shot at 24.10 terms an update
-  (73.6 M shots/s at 1.0 GHz). On every draw a shot left within 1.1273 x terms / 2 cycles, 13.5 cycles at
-  24 terms (73.9 M shots/s) and 16.9 at 30 (59.1 M shots/s). The workload that sign-off reads gives 1.0903
+- the throughput goal. The listed miss is 1.1273 against 1.0, the worst figure at 24 or more terms an
+  update of `make throughput-spread` over 15,700 drawn steady streams: rasters written in order along x in
+  66 geometries (x steps from 1 to 15 units, bands 128 to 512 units high, each band placed anywhere) at 100
+  to 1,100 draws each, and dense shot groups at 100 draws, of which 10,850 draws have 24 or more terms an
+  update. The worst of these, a raster with x steps of 5 to 15 units in bands 128 units high, takes 13.58
+  cycles a shot at 24.10 terms an update (73.6 M shots/s at 1.0 GHz). On every draw of 24 or more terms an
+  update a shot left within 1.1273 x terms / 2 cycles, 13.5 cycles at 24 terms (73.9 M shots/s) and 16.9
+  at 30 (59.1 M shots/s). Below 24 terms an update, which the goal does not cover, the bound does not hold:
+  the highest figures rise to 1.19 at 20 terms and 1.86 at 10, where each epoch's floor of about 10 cycles
+  sets the rate. The workload that sign-off reads gives 1.0903
   and dense shot groups 1.003 to 1.017. On the rasters the lanes wait for a supply of grantable terms (terms
   still in the pair buffers, and last terms held for the rest of their update), and on the groups for the
   chain of dependent updates. Three recorded attempts, made on the groups, reached 1.0120 at best

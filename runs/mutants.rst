@@ -133,7 +133,9 @@ The mutant check was run again with the command at 1.6d on release 1.2's RTL wit
 copy of the configuration (``--only mutants``, 581 s at six jobs). The proofs kept their 20 s CPU limit,
 and the check left the same five survivors of the all-module draw and the same six of the control draw.
 Release 1.3's RTL, whose only change lies in the update tracker's room check, gave the same draw and the
-same survivors in the CI set and in the release run R18.
+same survivors in the CI set and in the release run R18, and again with the command still at 1.6d on
+commit 2691fde (the configuration as committed, ``--only mutants``, 438 s at eight jobs): 25 of 30 and
+14 of 20, with the same five and six survivors.
 
 The control bar (14 of 20) is met; the bar over all modules (26 of 30) is one short, and the survivors
 above are judged out of the ports' reach. The mutant check stays in signoff/pending.

@@ -139,3 +139,42 @@ commit 2691fde (the configuration as committed, ``--only mutants``, 438 s at eig
 
 The control bar (14 of 20) is met; the bar over all modules (26 of 30) is one short, and the survivors
 above are judged out of the ports' reach. The mutant check stays in signoff/pending.
+
+The synchronizers' first stage
+------------------------------
+
+A one-line fault outside the command's draw, the first stage of ``sync_2ff`` (``capture``) left out of the
+synchronous reset, passed the bench of commit e496a5d: bench runs core_reset and reg_reset, whose trials
+take the register port across both resets, passed on a copy of the RTL with the fault. The module serves
+both crossings of the register port, and the fault acts differently in each.
+
+- In the clk side's request synchronizer the first stage keeps, through a core reset and its 64-cycle
+  hold-off, the request level that it held when the reset took effect. At the end of the hold-off the
+  core side then takes the request that the ``clk_reg`` side forwarded before the reset, once, from the
+  holding registers, even though the host withdrew it during the reset. The interface specification
+  ("Resets") says that the core side never acts on such a request. A write so withdrawn was not in the
+  bench: its earlier trials withdraw only after ``reg_ack``, when the request level had already fallen,
+  or keep ``reg_req`` high until the access is served again after the reset, which the fault does not
+  change.
+- In the ``clk_reg`` side's acknowledge synchronizer the first stage keeps the acknowledge level of an
+  access that a register-port reset met while its acknowledge was crossing, and the next access after
+  the reset sees ``reg_ack`` two ``clk_reg`` cycles early. At the specified clocks the core side has
+  performed that access by then, so ``reg_rdata`` holds its data. A probe on copies of the RTL outside
+  the tree (bench run reg_reset at seed 5, one ``clk_reg`` phase) held a read of ID into a register-port
+  reset at 16 offsets, each followed by a kernel read, the slowest access: the three offsets that left
+  the stage set gave ``reg_ack`` two cycles early with the kernel word. The interface specification
+  bounds an access's cycles only from above, so no bench check sees this half of the fault; it is listed
+  in the README's known weaknesses.
+
+Bench run core_reset now has a trial for the first half (``core_reset_withdrawn_writes``): a write of
+``CTRL.stop`` that the ``clk_reg`` side has taken when ``rst_n`` falls 0 to 30 ``clk`` cycles after the
+``clk_reg`` edge that takes the request, withdrawn at the first falling ``clk_reg`` edge of the reset, and
+then, after the hold-off, a read of CTRL that must give its reset value. On a copy of the RTL with the
+fault it fails at 29 of the 31 offsets, 0 to 28, with CTRL reading 00000002 (seed 4, in a copy of the
+bench that stops at 100 errors rather than 10); at 29 and 30 the ``clk_reg`` side has already taken the
+acknowledge and lowered its request level when the core side takes the reset. At the 16 ``clk_reg``
+phases of seeds 1 to 8, 11, 13, 17, 19, 23, 29, 31 and 37 the run fails with ten such errors, and on the
+committed RTL it passes at each of them.
+
+The command's mutant check with the trial in the tree (``--only bench,mutants``, 582 s at eight jobs)
+gave the same 25 of 30 and 14 of 20, with the same survivors.

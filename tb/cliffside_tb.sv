@@ -20,6 +20,7 @@ module cliffside_tb;
   localparam int FALL_OFFSET_MAX = 30;
   localparam int LONG_RESET_CYCLES = 23;
   localparam int LOWER_AFTER_ACK = 2;
+  localparam int HOLD_OFF_CYCLES = 64;
 
   // falling clk edges from the clk_reg edge at which the host sees reg_ack to the core reset; the clk_reg side
   // then sees rst_n low at one edge or at two, and the clk side's hold-off ends in other parts of a clk_reg cycle
@@ -929,6 +930,46 @@ module cliffside_tb;
     $display("requests across a core reset: %0d trials, %0d served again", trials, served_again);
   endtask
 
+  // A write of CTRL that the clk_reg side has taken when rst_n falls, delay clk cycles after the clk_reg edge
+  // that takes the request, and that the host withdraws at the first falling clk_reg edge of the reset. The
+  // core side never acts on a request forwarded before the reset, and reg_req fell long before the hold-off
+  // ended, so after the hold-off CTRL reads its reset value; a write performed before the reset is cleared by
+  // it. The host waits out the hold-off before its next access, so that the holding registers still hold
+  // the write when the core side starts to take requests.
+  task automatic core_reset_withdrawn_writes();
+    logic [31:0] value;
+    for (int delay = 0; delay <= FALL_OFFSET_MAX; delay++) begin
+      reg_write_word(CTRL, 0);
+      @(negedge clk_reg);
+      reg_write = 1;
+      reg_addr = CTRL;
+      reg_wdata = STOP;
+      reg_req = 1;
+      core_reset_in_request = 0;
+      @(posedge clk_reg);
+      #(delay * clk_period);
+      rst_n = 0;
+      ready_forbidden = 1;
+      fork
+        begin
+          #(LONG_RESET_CYCLES * clk_period);
+          rst_n = 1;
+        end
+        begin
+          @(negedge clk_reg);
+          reg_req = 0;
+        end
+      join
+      if (reg_req !== 1'b0) fatal("the host did not lower reg_req while rst_n was low");
+      wait (reg_ack === 1'b0);
+      repeat (HOLD_OFF_CYCLES + RESET_SYNC_STAGES + 2 * int'(REG_PERIOD_NS / clk_period)) @(negedge clk);
+      reg_read_word(CTRL, value);
+      if (value !== 0)
+        fail($sformatf("CTRL reads %h after a write of %h withdrawn during a core reset that fell %0d clk cycles after the request was taken",
+                       value, STOP, delay));
+    end
+  endtask
+
   // register-port resets in each cycle of a transfer, with the engine running
   task automatic reg_resets_during_transfers();
     logic [31:0] value;
@@ -1464,6 +1505,7 @@ module cliffside_tb;
         run_core_reset(0);
         core_reset_during_transfers();
         core_reset_withdrawn_requests();
+        core_reset_withdrawn_writes();
         core_reset_with_unconverged();
       end
       "reg_reset": begin

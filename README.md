@@ -185,8 +185,12 @@ project's own checks. Open, in signoff/pending, each with its figure:
   the register file alone by `make counter-wrap`.
 
 Known weaknesses: the register-port trials of the core_reset run are zero-delay runs at one clk_reg phase
-each, with no synchronizer taking its extra cycle, and a withdrawn write may or may not have taken effect,
-which the bench does not check; the power-up check starts from one chosen state and runs on the RTL only;
+each, with no synchronizer taking its extra cycle; a write withdrawn by a register-port reset may or may
+not have taken effect, which the bench does not check (one withdrawn during a core reset is checked not to
+take effect after it); no test sees the reset of the acknowledge synchronizer's first stage, without which
+the first access after a register-port reset that meets a crossing acknowledge sees reg_ack two clk_reg
+cycles early, with the right data at the specified clocks, and the interface specification bounds an
+access's cycles only from above (runs/mutants.rst); the power-up check starts from one chosen state and runs on the RTL only;
 ID's revision field is 1 in releases 1.1 to 1.3 alike, so software cannot tell them apart by ID; each new
 layout places the signal pins anew (345 of 381 moved from release 1.2 to 1.3), so a chip is routed and
 timed against each release's views again.

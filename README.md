@@ -106,8 +106,9 @@ sign-off command's lock, design, bench, coverage and mutant checks, the phase sw
 constraint, placement and supply checks, the register clock check of both modes on that placed design,
 the equivalence check of its netlist against the RTL, the early sign-off on the placed design, and the
 floorplan and scan check. The independent steps run side by side with pinned thread counts (14 min 13 s on a
-clean clone of f188afa, against an aim of 20 minutes). It prints one line a step and a closing
-`N passed, N failed` line.
+clean clone of f188afa, against an aim of 20 minutes; on a later host, where a clean clone of e496a5d took
+20 min 29 s against 13 min 55 s before, one of eb905b5 took 19 min 34 s, most of it in the mutant check).
+It prints one line a step and a closing `N passed, N failed` line.
 
 `make views` builds the routed block and the hand-off set into build/flow/views: the GDS, the routed
 netlist, the abstract LEF, and at SS, TT and FF a Liberty timing view, the SPEF and a standalone SDC for

@@ -36,13 +36,24 @@ check-reset-sim-netlist:
 
 # power-up from a chosen start state, on the rtl alone, since the bench sets rtl flops by name; the start is
 # known rather than unknown, because unknown edges through the root gate would reset the gated flops early
+# one run for each first register access and order of the reset releases, each judged alone; the check
+# passes only if every run does
 POWER_UP_DIR = $(CHECK_DIR)/power_up
 power_up_sources = $(CHECK_RTL) $(CHECK_MACRO_MODELS) tb/cell_models.sv tb/power_up_tb.sv
+POWER_UP_RUNS := write/minimum read/minimum write/together read/together
 
 check-power-up:
-	python3 scripts/run_check.py --name power-up --limit 0 --timeout 600 --log $(POWER_UP_DIR)/rtl.log \
-	  --inputs $(power_up_sources) -- \
-	  $(call check_simulation,$(power_up_sources),power_up_tb,$(POWER_UP_DIR),+check_name=power-up $(zero_start))
+	@failed=0; \
+	for run in $(POWER_UP_RUNS); do \
+	  first=$${run%/*}; order=$${run#*/}; \
+	  echo "power-up: first access $$first, releases $$order"; \
+	  python3 scripts/run_check.py --name power-up --limit 0 --timeout 600 --log $(POWER_UP_DIR)/$$first-$$order.log \
+	    --inputs $(power_up_sources) -- \
+	    $(call check_simulation,$(power_up_sources),power_up_tb,$(POWER_UP_DIR),+check_name=power-up +first=$$first +release=$$order $(zero_start)) \
+	    || failed=$$((failed + 1)); \
+	done; \
+	echo "power-up: $$failed of $(words $(POWER_UP_RUNS)) runs failed"; \
+	[ $$failed -eq 0 ]
 
 # root clock gate on the rtl, with the bench's own clock gate model
 # GATE_SIM_RTL names a folder that holds a copy of the rtl files

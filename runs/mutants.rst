@@ -156,17 +156,19 @@ both crossings of the register port, and the fault acts differently in each.
   bench: its earlier trials withdraw only after ``reg_ack``, when the request level had already fallen,
   or keep ``reg_req`` high until the access is served again after the reset, which the fault does not
   change.
-- In the ``clk_reg`` side's acknowledge synchronizer the first stage keeps the acknowledge level of an
-  access that a register-port reset met while its acknowledge was crossing, and the next access after
-  the reset sees ``reg_ack`` two ``clk_reg`` cycles early. At the specified clocks the core side has
-  performed that access by then, so ``reg_rdata`` holds its data. A probe on copies of the RTL outside
-  the tree (bench run reg_reset at seed 5, one ``clk_reg`` phase) held a read of ID into a register-port
-  reset at 16 offsets, each followed by a kernel read, the slowest access: the three offsets that left
-  the stage set gave ``reg_ack`` two cycles early with the kernel word. The interface specification
-  bounds an access's cycles only from above, so no bench check sees this half of the fault; it is listed
-  in the README's known weaknesses.
+- In the ``clk_reg`` side's acknowledge synchronizer the first stage keeps through the reset its
+  power-up value, or the acknowledge level of an access that a register-port reset met while its
+  acknowledge was crossing, and passes it on at the first ``clk_reg`` edge after the port leaves reset.
+  A request forwarded at that edge is acknowledged at the next one, whether or not the core side has
+  served it, with ``reg_rdata`` loaded from the core side's read data register, which no reset clears.
+  After power-up with the stage at 1 and an access in the first ``clk_reg`` cycle after both resets end,
+  the core side never takes the access, since its request level falls before the 64-cycle hold-off ends:
+  a write is not performed and a read returns that register's power-up content. After a register-port
+  reset that meets a crossing acknowledge, the next access's ``reg_ack`` comes two ``clk_reg`` cycles
+  early. The interface specification ("Resets") says that an access that waits for a reset is served
+  after the hold-off, against the reset state.
 
-Bench run core_reset now has a trial for the first half (``core_reset_withdrawn_writes``): a write of
+Bench run core_reset has a trial for the request synchronizer (``core_reset_withdrawn_writes``): a write of
 ``CTRL.stop`` that the ``clk_reg`` side has taken when ``rst_n`` falls 0 to 30 ``clk`` cycles after the
 ``clk_reg`` edge that takes the request, withdrawn at the first falling ``clk_reg`` edge of the reset, and
 then, after the hold-off, a read of CTRL that must give its reset value. On a copy of the RTL with the
@@ -176,5 +178,37 @@ acknowledge and lowered its request level when the core side takes the reset. At
 phases of seeds 1 to 8, 11, 13, 17, 19, 23, 29, 31 and 37 the run fails with ten such errors, and on the
 committed RTL it passes at each of them.
 
-The command's mutant check with the trial in the tree (``--only bench,mutants``, 582 s at eight jobs)
-gave the same 25 of 30 and 14 of 20, with the same survivors.
+The power-up check (``make check-power-up``) covers the acknowledge synchronizer from power-up. Its start
+state sets that synchronizer's first stage and the core side's read data register (to 86a608f3), and each
+of its four runs makes one register access at the first falling ``clk_reg`` edge after both resets end: a
+write of ``CTRL.stop`` read back, or a read of CTRL, with the resets released at their minimum lengths
+(``rst_n`` at 16 ns, ``rst_reg_n`` at 40.37 ns) or together (``rst_reg_n`` at 40.37 ns, ``rst_n`` at
+41 ns). Each run checks that ``reg_ack`` is sampled high no earlier than 64 ``clk`` cycles after ``rst_n``
+rises and within the interface specification's bound, that the read returns 0 and that CTRL reads
+00000002 after the write. Results on copies of the RTL outside the tree:
+
+.. table::
+
+   ==============================================  ==================================================
+   RTL                                             power-up check
+   ==============================================  ==================================================
+   committed                                       4 of 4 runs pass; ``reg_ack`` sampled at 125.37 ns
+                                                   (minimum) and 145.37 ns (together)
+   fault in the acknowledge synchronizer alone     4 of 4 runs fail: the read returns 86a608f3, CTRL
+                                                   reads 00000000 after the write, and with the
+                                                   resets released together ``reg_ack`` is sampled at
+                                                   85.37 ns, before the hold-off ends at 105 ns
+   fault in both synchronizers                     4 of 4 runs fail, as above
+   fault in the request synchronizer alone         4 of 4 runs pass (bench run core_reset fails)
+   ==============================================  ==================================================
+
+After a register-port reset the acknowledge synchronizer's half of the fault is not seen: with it in that
+synchronizer alone, bench run reg_reset at seed 5, whose trials cut a curve read or a CTRL write with a
+register-port reset at 24 offsets each and then read ID in the first ``clk_reg`` cycle after the reset,
+passes, and so does the same run in a copy of the bench with a ``clk_reg`` period of 9.99 ns rather than
+10 ns; run both_resets at seed 6 passes too. After a register-port reset alone the interface
+specification bounds an access's cycles only from above, and so does the bench. This is listed in the
+README's known weaknesses.
+
+The command's mutant check with the core_reset trial in the tree (``--only bench,mutants``, 582 s at eight
+jobs) gave the same 25 of 30 and 14 of 20, with the same survivors.

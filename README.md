@@ -105,10 +105,9 @@ sign-off command's lock, design, bench, coverage and mutant checks, the phase sw
 (`make units`) and the power-up check, the flow through global placement and scan stitching with its
 constraint, placement and supply checks, the register clock check of both modes on that placed design,
 the equivalence check of its netlist against the RTL, the early sign-off on the placed design, and the
-floorplan and scan check. The independent steps run side by side with pinned thread counts (14 min 13 s on a
-clean clone of f188afa, against an aim of 20 minutes; on a later host, where a clean clone of e496a5d took
-20 min 29 s against 13 min 55 s before, one of eb905b5 took 19 min 34 s, most of it in the mutant check).
-It prints one line a step and a closing `N passed, N failed` line.
+floorplan and scan check. The independent steps run side by side with pinned thread counts: 19 min 34 s
+on a clean clone of ebf2c50, against an aim of 20 minutes, of which the sign-off command's checks of the
+sources took 18 min 54 s. It prints one line a step and a closing `N passed, N failed` line.
 
 `make views` builds the routed block and the hand-off set into build/flow/views: the GDS, the routed
 netlist, the abstract LEF, and at SS, TT and FF a Liberty timing view, the SPEF and a standalone SDC for
@@ -188,18 +187,21 @@ project's own checks. Open, in signoff/pending, each with its figure:
 Known weaknesses: the register-port trials of the core_reset run are zero-delay runs at one clk_reg phase
 each, with no synchronizer taking its extra cycle; a write withdrawn by a register-port reset may or may
 not have taken effect, which the bench does not check (one withdrawn during a core reset is checked not to
-take effect after it); no test sees the reset of the acknowledge synchronizer's first stage, without which
-the first access after a register-port reset that meets a crossing acknowledge sees reg_ack two clk_reg
-cycles early, with the right data at the specified clocks, and the interface specification bounds an
-access's cycles only from above (runs/mutants.rst); the power-up check starts from one chosen state and runs on the RTL only;
+take effect after it); the reset of the acknowledge synchronizer's first stage is seen from power-up
+alone: without it the power-up check's first access is acknowledged before the core side serves it, but
+after a register-port reset that meets a crossing acknowledge the next access's reg_ack comes two clk_reg
+cycles early, and the bench's register-port reset trials do not see that (runs/mutants.rst); the power-up
+check starts from one chosen state and runs on the RTL only;
 ID's revision field is 1 in releases 1.1 to 1.3 alike, so software cannot tell them apart by ID; each new
 layout places the signal pins anew (345 of 381 moved from release 1.2 to 1.3), so a chip is routed and
 timed against each release's views again.
 
 The project's own checks (scripts/checks.mk) measure what the sign-off command does not: the scan shift
 through every chain, a four-state reset simulation on the RTL and on the routed netlist, the power-up
-from a closed root gate, the root clock gate on the RTL, the SLVT share, utilization, clock skew and
-insertion delay by branch, a rising clock at every register in both modes, and idle power against full
-load. `make checks` runs them on the routed block, and `make signoff` runs them after the sign-off
-command. In R18 all ten pass (runs/signoff_r18.rst). The earlier whole runs are recorded in runs/signoff_first.rst (R7), runs/signoff_r9.rst
+from a closed root gate with a first register access, the root clock gate on the RTL, the SLVT share,
+utilization, clock skew and insertion delay by branch, a rising clock at every register in both modes,
+and idle power against full load. `make checks` runs them on the routed block, and `make signoff` runs
+them after the sign-off command. In R18 all ten pass (runs/signoff_r18.rst). The power-up check's four
+register access runs came after R18; on release 1.3's RTL all four pass (`make check-power-up`, and in
+the test command). The earlier whole runs are recorded in runs/signoff_first.rst (R7), runs/signoff_r9.rst
 to runs/signoff_r13.rst and runs/signoff_r15.rst to runs/signoff_r17.rst.

@@ -185,7 +185,7 @@ write of ``CTRL.stop`` read back, or a read of CTRL, with the resets released at
 (``rst_n`` at 16 ns, ``rst_reg_n`` at 40.37 ns) or together (``rst_reg_n`` at 40.37 ns, ``rst_n`` at
 41 ns). Each run checks that ``reg_ack`` is sampled high no earlier than 64 ``clk`` cycles after ``rst_n``
 rises and within the interface specification's bound, that the read returns 0 and that CTRL reads
-00000002 after the write. Results on copies of the RTL outside the tree:
+00000002 after the write. Results on the committed RTL and on copies of it outside the tree:
 
 .. table::
 
@@ -199,7 +199,8 @@ rises and within the interface specification's bound, that the read returns 0 an
                                                    resets released together ``reg_ack`` is sampled at
                                                    85.37 ns, before the hold-off ends at 105 ns
    fault in both synchronizers                     4 of 4 runs fail, as above
-   fault in the request synchronizer alone         4 of 4 runs pass (bench run core_reset fails)
+   fault in the request synchronizer alone         4 of 4 runs pass (bench run core_reset at seed 4
+                                                   fails, as above)
    ==============================================  ==================================================
 
 After a register-port reset the acknowledge synchronizer's half of the fault is not seen: with it in that
